@@ -1,0 +1,278 @@
+hopeite-acq specification
+=========================
+
+hopeite-acq is the acquisition and handover engine of a hybrid satellite-terrestrial mobile broadcast receiver. It takes two live sample streams from the tuner front ends in the west, keeps a snapshot of one of them in eight SRAM banks, searches that snapshot (or a live stream) for a unique word over 12 frequency hypotheses, tracks timing and carrier phase on both streams, and tells the demodulator in the east when to hand over from one path to the other. The block is hardened flat on IHP SG13G2 as one level, ``hopeite_acq``, at 137.14 MHz.
+
+This document is the plan refined to the detail that the RTL, the reference model and the testbench share. Ports and registers are in the interface description (hopeite-acq interface). Where a figure below comes from a run, the run is named.
+
+Signal model
+------------
+
+Both streams carry complex samples with 8-bit signed I and Q at 64/7 MS/s, one sample per 15 ``acq_clk`` cycles. Each stream carries a pilot made of the 64-chip unique word, repeated without gaps, one chip per sample. A chip is one of the four values (+/-1 +/-j). The unique word is programmed in the registers ``UW0`` to ``UW3``. Register ``UWs`` holds chips 16s to 16s+15, and chip 16s+k sits in bits 2k+1:2k. Bit 2k is the sign of the real part and bit 2k+1 the sign of the imaginary part, where 1 means -1.
+
+We call a group of 16 chips a segment, so the unique word has segments 0 to 3, and the 64-sample pilot period is a symbol. The symbol boundary of a path is where its pilot restarts at chip 0.
+
+Arithmetic
+----------
+
+Every format below is two's complement unless it is called unsigned. ``>>>`` is an arithmetic shift right, so it rounds toward minus infinity.
+
+Correlation term
+  For a sample x and a chip r the term is conj(r) x. With r = a + jb (a, b = +/-1) this is (a xi + b xq) + j(a xq - b xi). For 8-bit samples a term lies in [-256, 256] and needs 10 bits. The value +256 occurs for x = -128 - 128j against r = -1 - j, and -256 against r = 1 + j.
+
+Segment sum
+  The sum of 16 terms. For 8-bit samples it lies in [-4096, 4096] and is kept in 15 bits, which also holds the tracking sums of 9-bit samples (below).
+
+Phasor table
+  An 8-bit phase p means the angle 2 pi p / 256. The table gives an 8-bit signed cos C(p) and sin S(p). It is built from the quarter-wave list Q(r), r = 0 to 64, which is round(127 cos(2 pi r / 256)) with halves rounded up::
+
+    127 127 127 127 126 126 126 125 125 124 123 122 122 121 120 118
+    117 116 115 113 112 111 109 107 106 104 102 100  98  96  94  92
+     90  88  85  83  81  78  76  73  71  68  65  63  60  57  54  51
+     49  46  43  40  37  34  31  28  25  22  19  16  12   9   6   3
+      0
+
+  With q = p[7:6] and r = p[5:0]:
+
+  ===  ============  ============
+  q    C(p)          S(p)
+  ===  ============  ============
+  0    Q(r)          Q(64 - r)
+  1    -Q(64 - r)    Q(r)
+  2    -Q(r)         -Q(64 - r)
+  3    Q(64 - r)     -Q(r)
+  ===  ============  ============
+
+Rotation
+  A sum v = vi + j vq is turned back by the phase p, that is multiplied by (C - jS) / 128::
+
+    ri = (vi * C + vq * S + 64) >>> 7
+    rq = (vq * C - vi * S + 64) >>> 7
+
+  Adding 64 before the shift rounds to nearest with ties toward plus infinity, which is the product rounding that the requirements fix. For 8-bit samples the result stays within +/-5,747 per component.
+
+Accumulator
+  16-bit signed I and Q. Every add saturates to [-32768, 32767] per component.
+
+Energy
+  E(v) = max(abs(vi), abs(vq)) + (min(abs(vi), abs(vq)) >> 1), unsigned. For a 16-bit accumulator the largest value is 49,152, so E fits 16 bits. For wider operands the width is given where E is used.
+
+Search
+------
+
+A search tests timing offsets o in a window of 64 samples x(o) to x(o+63) and, at each offset, 12 frequency hypotheses h = 0 to 11. Hypothesis h has an 8-bit phase step per segment, ``STEP[h]``, from ``HYP_STEP0`` to ``HYP_STEP2`` (hypothesis 4m+i in bits 8i+7:8i of ``HYP_STEPm``).
+
+For segment s (0 to 3), the segment sum is
+
+  c(s) = sum over k = 0..15 of conj(r(16s+k)) x(o+16s+k)
+
+and it is rotated by the phase p = (s * STEP[h]) mod 256. The accumulator for (o, h) loads the rotated sum of segment 0 and adds the rotated sums of segments 1, 2 and 3 with saturation. Its energy is the result of (o, h).
+
+The start command latches every search field (``CTRL.search_live`` and ``search_src``, ``SEARCH_FIRST``, ``SEARCH_COUNT``, ``PEAK_THR``, ``UW0`` to ``UW3`` and ``HYP_STEP0`` to ``HYP_STEP2``), so a later commit does not change a running search.
+
+Offsets
+  In replay the window is read from the frozen snapshot. Offset o is counted from the oldest sample in the snapshot, and the search covers o = ``SEARCH_FIRST`` to ``SEARCH_FIRST + SEARCH_COUNT - 1``. Sample o of the snapshot is at ring sample address (4 * B + o) mod 8192, where B is the ring's base word latched at the start command (see Snapshot buffer). Software must keep ``SEARCH_FIRST + SEARCH_COUNT + 62`` below the number of samples in the snapshot. Beyond that the window reads old ring contents, which the model does not predict.
+
+  In live search the window is fed from the stream that ``CTRL.search_src`` selects. The first offset is the window whose newest sample is the 64th sample of that stream accepted after the start command, and every further accepted sample gives the next offset. The offset reported for a window is the stream's sample index of its oldest sample, modulo 8192. The search ends after ``SEARCH_COUNT`` offsets.
+
+Schedule
+  Lane k (0 to 3) takes hypotheses 3k, 3k+1 and 3k+2 of every offset, in that order, with the four segments of a hypothesis in consecutive cycles. All four lanes work on the same offset, so an offset takes 12 cycles when nothing is inserted. A tracking cycle (below) is inserted only between two hypotheses, that is before a segment 0, and stops all four lanes for that cycle. In replay a new offset starts in the cycle after the last segment of the previous one, so the figure ``search_offset_cycles`` is exactly 12. In live search an offset waits for its sample.
+
+Candidate list
+  Results are kept in a list of 16 candidates, each holding the energy (16 bits, unsigned), the offset (13 bits) and the hypothesis (4 bits). A result enters only if its energy is at least ``PEAK_THR``. The list is ordered by the 33-bit key {energy, ~offset, ~hypothesis}, largest first, so that among equal energies the smaller offset and then the smaller hypothesis come first. Keys are unique within a search, so the list after a search does not depend on the order in which results arrive. A result enters when the list has fewer than 16 entries or its key is larger than the last entry's key, which then drops out. The start command empties the list.
+
+  The freeze command copies the whole list, with its entry count, into a second list that software reads, and sets the interrupt bit ``freeze_done``. The copy holds every result entered before the cycle in which the freeze acts. The copy changes only at the next freeze, so two reads of one candidate never mix two candidates.
+
+Search cycle counter
+  ``SEARCH_CYCLES`` counts the ``acq_clk`` cycles from the first segment issued by a search to the last one, both included. The testbench divides it by ``SEARCH_COUNT`` for the throughput figures.
+
+The search ends when the last result has been entered. ``STATUS.search_busy`` then falls and the interrupt bit ``search_done`` is set. A start command during a search restarts it. The stop command ends it without setting ``search_done``.
+
+Tracking
+--------
+
+Each path (``sat`` and ``ter``) has its own tracking state, updated on every accepted sample while ``CTRL.trk_sat_en`` (or ``trk_ter_en``) is 1:
+
+================  ======  =============================================================
+state             bits    meaning
+================  ======  =============================================================
+tau               6       timing: the sample index, modulo 64, at which the pilot starts
+phase             16      carrier phase accumulator, one turn is 65536
+freq              16      signed phase step per sample, one turn is 65536
+dll               8       signed early-late integrator, cleared every symbol
+lock_count        2       saturating lock counter
+lock              1       lock flag
+metric            16      last published metric (unsigned)
+ended             1       the previous update ended a symbol
+================  ======  =============================================================
+
+The load command for a path (``COMMIT.trk_sat_load`` or ``trk_ter_load``) sets tau and freq from ``TRK_SAT`` (or ``TRK_TER``) and clears phase, dll, lock_count, lock, metric and ended. The frequency step e * 2^ki is applied at full width before saturation, and the dll threshold is compared at full width, so a threshold above 127 never moves tau. The handover comparison of metrics is made at 17 bits, without wrap. An ``acq_rst_n`` reset clears all of them.
+
+Let n be the index of the accepted sample in its stream, counted from 0 after ``acq_rst_n``, and x(m) the stream's samples, with x(m) = 0 for m < 0. The update for sample n works on the prompt window x(n-16) to x(n-1), whose newest chip phase is c = (n - 1 - tau) mod 64. The chips are r(k') with k' = (c - 15 + k) mod 64 for k = 0 to 15.
+
+1. Early and late samples are the sums of adjacent samples, 9 bits per component::
+
+     early(k) = x(n-16+k) + x(n-17+k)
+     late(k)  = x(n-16+k) + x(n-15+k)
+
+2. Both lanes of the path form the segment sum of their 16 samples against the 16 chips (15 bits; a term can reach 512) and rotate it by the phasor index phase[15:8]. The early result is written to the path's early entry and the late result to its late entry, replacing the old values. The results stay within +/-11,494.
+
+3. The discriminator reads both entries. With P = early + late (17 bits):
+
+   - the phase error e is the sign of Pq (-1, 0 or +1), negated when Pi < 0;
+   - phase becomes phase + freq + e * 2^kp (modulo 65536), and then freq becomes freq + e * 2^ki, saturated to 16 bits, where kp and ki are ``TRK_GAIN.kp`` and ``TRK_GAIN.ki``;
+   - d is the sign of E(late) - E(early), and dll becomes dll + d, saturated to 8 bits.
+
+   The new phase is used by the next sample of the path.
+
+4. When c = 63, the update ends a symbol, unless the path's previous update ended one. After tau steps up, the next update sees c = 63 again, and that repeat belongs to the new, one sample longer symbol. The flag is cleared by the load command. At a symbol end:
+
+   - metric = E(P), which fits 16 bits;
+   - lock_count counts up (to 3) when metric >= ``LOCK_THR``, else down (to 0); lock is set at 3 and cleared at 0;
+   - if dll >= ``TRK_GAIN.dll_thr`` then tau = tau + 1; if dll <= -``dll_thr`` then tau = tau - 1 (both modulo 64); dll is cleared. A threshold of 0 moves tau only on a non-zero dll;
+   - the handover rule below runs, and the path's symbol strobe ``trk_<path>_sym`` is asserted with the new tau, freq, metric and lock.
+
+Every update, symbol end or not, asserts ``trk_<path>_upd`` for one cycle, exactly one edge after the edge that writes its entries, with ``trk_<path>_phase`` = the phasor index that the update used (phase[15:8] before step 3). The outputs are described in the interface description.
+
+Latency
+  We count from the ``acq_clk`` edge that accepts a sample (``valid`` and ``ready`` both 1) to the edge that writes its tracking entries. The limit is 10 edges. The planned worst case is 9, for a request that arrives just after a hypothesis started: input register 1, live window 2, wait for the hypothesis boundary to issue 6, correlate 7, rotate with the entry read beside it 8, add and write 9. Because ``trk_<path>_upd`` rises exactly one edge after the write, the testbench measures the latency as the edge that raises ``trk_<path>_upd``, less one, less the accepting edge.
+
+Order of the paths
+  Updates of the two paths are processed in the order their samples were accepted. Samples accepted in the same cycle are processed satellite first.
+
+Handover
+--------
+
+The active path is the one the demodulator is told to use. After ``acq_rst_n`` it is the satellite path and the sequence number is 0. A handover command is one cycle of ``ho_valid`` with ``ho_path`` (0 satellite, 1 terrestrial) and ``ho_seq``, which counts the commands modulo 256 starting with 1.
+
+A handover is decided only at a symbol end of its target path, after that path's symbol update:
+
+1. A pending software request (``COMMIT.ho_request`` with ``COMMIT.ho_target``) for this path is issued and cleared. A second request replaces a pending one.
+2. Otherwise, when ``CTRL.ho_auto`` is 1, the path is not the active one, its lock is 1, and either the active path's lock is 0 or this path's metric is larger than the active path's metric plus ``HO_HYST``, the handover is issued.
+
+An issued handover makes the target the active path, asserts ``ho_valid`` and sets the interrupt bit ``handover``. A request for the path that is already active is issued like any other. Requests made while the target's tracking is off wait until it is on.
+
+Snapshot buffer
+---------------
+
+The ring holds 2048 words of 64 bits, 8192 samples. A word holds four consecutive samples, the oldest in bits 15:0, each as {I, Q} with I in the upper byte. Word address bits 10:8 select the bank and bits 7:0 the row, so one bank is active at a time.
+
+Capture writes the stream that ``CTRL.ring_src`` selects while ``CTRL.capture`` is 1. Samples are packed four to a word and each full word is written at the write pointer W, which then advances modulo 2048. The ring counts its valid words V up to 2048. The base word B = (W - V) mod 2048 is the oldest valid word.
+
+Capture restarts, which clears V and the packer, when capture is turned on, when ``ring_src`` changes while capture is on, and when the engine leaves park with capture on. W keeps its value. A partial word is dropped.
+
+Requests on the banks
+  In one cycle at most one bank access takes place. The arbiter grants in this order: capture write, guard correlator read, replay read. A request that loses waits and is granted in a later cycle, and the capture write never waits. The arbiter decides and drives the bank enables in the same cycle. Read data reaches the requesting unit three cycles after the grant, through the bank's capture register and the bank select register.
+
+BIST
+  While ``bist_en`` is 1 the banks are driven from the ``bist_`` bus and functional requests are not granted. A capture write that falls into that time is lost, and the ring's contents are not defined after BIST. Software stops capture and search before the chip runs BIST. The sequence at the SRAM pins is in the interface description.
+
+Guard correlator
+----------------
+
+The guard correlator works on the ring's stream while ``CTRL.gcor_en`` and ``CTRL.capture`` are both 1. With FFT length N (1024, 2048 or 4096, from ``GCOR_CFG.n``) and guard length G (N/32, N/16, N/8 or N/4, from ``GCOR_CFG.g``), it keeps
+
+  S(n) = S(n-1) + p(n) - p(n-G),   p(m) = round(x(m) conj(x(m-N)) / 64)
+
+where the rounding is (v + 32) >>> 6 on each 17-bit component, so p lies in [-510, 512]. The history count h is the number of ring samples since the last clear, before the current one. p(n) is 0 unless h >= N, so x(n-N) is in the history. S is then exactly the sum of the last G products. It needs 21 bits and never overflows, so it does not saturate.
+
+The metric is E(S) (20 bits) and the phase is an 8-bit angle from a CORDIC. The metric is valid once h >= N + G.
+
+CORDIC
+  Start with (x, y) = (Si, Sq) and z = 0. If x < 0, take (x, y) = (-Si, -Sq) and z = 32768. Then for i = 0 to 11, with the table A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5: if y >= 0 then (x, y, z) = (x + (y >>> i), y - (x >>> i), z + A(i)), else (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A(i)). z is kept modulo 65536, and the phase is ((z + 128) mod 65536) >> 8.
+
+Symbol peak
+  Valid metrics are taken in blocks of N + G samples, starting with the first valid one after a clear. In each block the largest metric is kept with its position in the block (0 to N+G-1) and its phase. A later equal metric does not replace it. At the end of a block these three are published in ``GCOR_RES0`` and ``GCOR_RES1``, the block count advances modulo 256 (the first block reads 1), and the interrupt bit ``gcor_block`` is set.
+
+Clear
+  S, h, the block and the published results are cleared when a commit changes N, G or ``ring_src``, when ``gcor_en`` or ``capture`` turns on, and when the engine leaves park. The new setting applies from the next ring sample. Without this the moving sum would keep a permanent error, or would multiply samples across a gap in time.
+
+Reads of the ring
+  For each sample the correlator needs x(n-N), and, once h >= N + G, x(n-G) and x(n-G-N). It reads whole words, three words per four samples, and never reads a sample older than its history.
+
+Park and the clocks
+-------------------
+
+``acq_clk`` is split into five gated groups by root gates placed next to the clock pin: search (window, lanes, hypothesis file, scheduler, peak detector), ring, guard correlator, tracking, and stream inputs. The park control, the reset synchronizers, the crossing receivers and the engine's configuration copy stay on the free-running clock. Synthesis adds fine-grained gates by enable in every group. The ``pclk`` domain is gated by register write enables.
+
+Parking
+  When ``CTRL.park`` is committed as 1, the engine stops in this order: both ``ready`` outputs fall, the search stops at the end of the current offset (its position is kept), capture and the guard correlator stop, and the tracking pipeline drains. When no lane, ring request or tracking update is in flight and every strobe output (``ho_valid``, ``trk_*_sym``, ``trk_*_upd``) is 0, the root gates close and ``STATUS.parked`` is set. A front end that offers samples in park sees ``ready`` at 0, so no sample is lost without notice.
+
+Leaving park
+  Committing ``CTRL.park`` as 0 opens the gates. One cycle later ``STATUS.parked`` falls, a stopped search goes on from where it stopped, and capture restarts with a clear (Snapshot buffer, Guard correlator). Tracking state is kept, but the lock flags are cleared, because samples were not seen. The lock counters keep their values.
+
+BIST and park
+  The first stage of ``bist_en`` is on the free-running clock and holds the ring's root gate open from its rise until the exit sequence has ended, whatever the park state.
+
+Reads in park
+  Registers held in plain flops stay readable. Reads that need a clocked read port (hypothesis entries and the frozen candidate list) are answered at once with ``apb_pslverr`` while the search group is stopped.
+
+After ``acq_rst_n`` the engine is parked.
+
+Configuration and resets
+------------------------
+
+Software writes the configuration registers in the ``pclk`` domain and then writes ``COMMIT``. The write copies the configuration and the command bits into holding flops, which have no reset and do not change until the transfer has ended. A four-phase request and acknowledge handshake carries them to ``acq_clk``, where the engine's configuration copy is loaded in one cycle and the commands act in that cycle. While the handshake is busy, writes to configuration registers and to ``COMMIT`` are refused with ``apb_pslverr``.
+
+Reads of engine registers use a second four-phase handshake. The ``pclk`` side holds the address, and the engine side returns the data and an error flag.
+
+Each reset is synchronized into the other domain, both on assertion and release, and there clears the handshake state of that side. So a reset of one domain alone never creates a commit and never leaves a read waiting.
+
+===================  ===================================================================================
+reset                effect
+===================  ===================================================================================
+``presetn`` alone    Clears the APB registers and both sides of both handshakes. A commit in flight is dropped, so the engine keeps its configuration copy and runs on. A read in flight is dropped. The interrupt mask clears, so ``apb_irq`` falls.
+``acq_rst_n`` alone  Clears the engine: configuration copy to reset values (parked), tracking, search, ring pointers, guard correlator, interrupt status, and both sides of both handshakes. The APB registers keep their values. While it is asserted, and until its release has been synchronized into ``pclk``, ``COMMIT`` writes and reads of engine registers are refused with ``apb_pslverr``, and both ``ready`` outputs are 0.
+===================  ===================================================================================
+
+In ``scan_mode`` the resets come straight from the pins, bypassing the synchronizers.
+
+Unit boundaries
+---------------
+
+The units of the plan keep their names. Inside the top level they meet at these signals, all on ``acq_clk`` unless noted:
+
+=====================  =====================  ======================================================================================
+from                   to                     signals
+=====================  =====================  ======================================================================================
+``u_clk``              all                    gated clocks ``clk_search``, ``clk_ring``, ``clk_gcor``, ``clk_trk``, ``clk_sin``, and ``park_stop`` (stop new work), ``parked``, ``unpark`` (one-cycle pulse after the gates open), ``bist_stage1``
+units                  ``u_clk``              ``*_idle`` flags, used by the park sequence
+``u_apb``              all                    configuration copy ``cfg_*``, one-cycle commands ``cmd_*``, read address ``rd_addr``
+units                  ``u_apb``              status flops, read port data (two cycles after ``rd_addr``), interrupt pulses ``irq_*``
+``u_sin``              ``u_win``, ``u_ring``  accepted samples per stream with their index (``live_sat_*``, ``live_ter_*``)
+``u_sin``              ``u_trk``              18-sample live window per stream and the index of its newest sample
+``u_trk``              ``u_seq``              tracking request per path, with the early and late samples, the chip slice and the phasor index
+``u_hyp``              ``u_trk``              tracking read port, and a flag per path when its entries are written
+``u_ring``             ``u_win``              replay word read (request, grant, data three cycles later), base word B
+``u_ring``             ``u_gcor``             guard read (request, grant, data), new ring sample with its history clear
+``u_lane``             ``u_peak``             segment-3 sums from the add stage, with offset and hypothesis
+=====================  =====================  ======================================================================================
+
+Lanes
+-----
+
+``LANES`` is 4. A lane has four stages: issue (segment select), correlate, rotate with the entry read beside it, and add. The accumulate loop is one cycle: the read register, the 16-bit saturating adder and the write-to-read bypass mux feed the read register again, because the next segment of a hypothesis is in the read stage while the previous one is in the add stage. No multicycle path is used.
+
+Hypothesis file
+---------------
+
+16 entries of 16-bit I and Q in flops: 0 to 11 for the search, 12 to 15 for tracking (satellite early, satellite late, terrestrial early, terrestrial late). Lane k writes its search entries 3k to 3k+2 and its tracking entry 12+k, so no two write ports ever meet on one entry. It has six read ports: one per lane, one for the tracking controller and one for software. Each read port is registered and returns the value being written when it reads an entry in the cycle of a write to it.
+
+Floorplan
+---------
+
+The plan's estimate, which the first synthesis replaces, is 5,500 flops and 27,500 other cells, about 0.75 to 0.78 mm2 of standard cells beside 0.745 mm2 of SRAM (eight macros of 784.48 by 118.78 um). At 52% utilization the core is about 2.94 mm2, about 2,170 by 1,356 um at 1.6:1.
+
+The SRAMs stand in the south-east as 2 columns by 4 rows, all signal pins on one long edge, facing channels: row 1 (R0) faces a channel of about 70 um along the south core edge, rows 2 (MX) and 3 (R0) face a middle channel of about 80 um, and row 4 (MX) faces the logic region. A strip of about 500 um west of the SRAMs holds the ring control, the guard correlator and the BIST registers, with the ``bist_`` and ``scan_`` pins on the south edge below it. Above the SRAMs the logic runs west to east in data-flow order: stream inputs at the west pins, the window, the lanes around the hypothesis file with two lanes on each side, then the peak detector and the tracking controller at the east pins. The APB registers are along the north edge.
+
+Signals use Metal1 to Metal5. The grid uses Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps, which carry the block's supply pins. Because Metal1 and Metal5 both run horizontally, the followpins join TopMetal1 by stacked vias. The Metal5 straps cross the SRAM rows to pick up the macros' Metal4 supply pins. TopMetal2 belongs to the chip.
+
+Timing budget
+-------------
+
+The usable period at the slow corner is 7.29 ns less 0.22 ns of uncertainty and the 5% derate, about 6.7 ns. The SRAM's clock-to-output is 5.2 ns at the slow corner, so every bank has its own 64-bit capture register placed at its pins, and the bank select follows one cycle later. The SRAM inputs need up to 1.05 ns of hold at the slow corner, which is repaired on the shared bus before it fans out to the banks. Inputs are registered at the pins and every output is driven from a flop.
+
+Test
+----
+
+Scan uses muxed-D flops with nine chains, 0 to 7 on ``acq_clk`` and 8 on ``pclk``. ``scan_mode`` forces the root gates on and takes the resets from the pins. In ``scan_mode`` the functional bank enables, ``A_BIST_EN`` and ``A_BIST_MEN`` are held low, so scan shift never operates a bank. The SRAMs are tested only through their BIST ports.
