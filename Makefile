@@ -1,0 +1,202 @@
+# hopeite_acq: RTL to GDS on IHP SG13G2
+#
+#   make synth | floorplan | place | cts | route | final | signoff
+#   make check-floorplan check-floorplan-selftest
+#
+# Each stage reruns when the content of its inputs or settings changes
+# (flow/lib/key.sh), never because of a file date, and saves its database
+# under $(BUILD)/results for the next stage to start from.
+
+DESIGN      := hopeite_acq
+DESIGN_JSON ?= design.json
+THREADS     ?= 8
+BUILD       ?= build/$(DESIGN)
+FLOW_HOME   ?= /opt/orfs/flow
+PDK_ROOT    ?= /opt/pdk
+PYTHON      ?= python3
+OPENROAD    ?= openroad
+SIGNOFF     ?= signoff
+
+export FLOW_HOME PDK_ROOT
+
+BLOCK   := flow/$(DESIGN)
+LIB     := flow/lib
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS    := $(BUILD)/logs
+KEYS    := $(BUILD)/keys
+KEY     := $(LIB)/key.sh
+
+SDC          := constraints/flow.sdc
+SDC_PARTS    := constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
+SDC_WRAPPER  := $(BUILD)/flow.sdc
+FROZEN_OUTLINE := $(BLOCK)/outline.txt
+OUTLINE      := $(RESULTS)/outline.txt
+
+# Sources from design.json, read when a stage needs them
+json = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
+RTL_FILES = $(call json,files)
+RTL_INCLUDE_DIRS = $(call json,inc)
+
+# The platform marks the clock gate cell dont_use; it is allowed here
+# because synthesis and the RTL instantiate it.
+DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(BLOCK)/config.mk) \
+  WORK_HOME=$(abspath $(BUILD)) \
+  RESULTS_DIR=$(abspath $(RESULTS)) \
+  REPORTS_DIR=$(abspath $(REPORTS)) \
+  LOG_DIR=$(abspath $(LOGS)) \
+  OBJECTS_DIR=$(abspath $(BUILD)/objects) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  SDC_FILE=$(abspath $(SDC_WRAPPER)) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" \
+  RTL_FILES="$(abspath $(RTL_FILES))" \
+  RTL_INCLUDE_DIRS="$(abspath $(RTL_INCLUDE_DIRS))" \
+  HOPEITE_SDC=$(abspath $(SDC))
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: all synth floorplan place cts route final signoff signoff-early clean \
+  check-floorplan check-floorplan-selftest FORCE
+.DELETE_ON_ERROR:
+.NOTPARALLEL:
+
+all: final
+
+# Stage keys: each takes the previous stage's key, so a change upstream
+# reaches every later stage.
+$(KEYS)/synth.key: FORCE
+	@$(KEY) $@ $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDE_DIRS) \
+	  $(LIB)/synth.tcl $(LIB)/units.tcl $(BLOCK)/config.mk $(BLOCK)/synth.mk
+
+$(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
+	@$(KEY) $@ $< $(SDC) $(SDC_PARTS) $(LIB)/outline.tcl $(BLOCK)/floorplan.mk \
+	  $(BLOCK)/plan.tcl $(BLOCK)/rows.tcl $(BLOCK)/netlist.tcl $(BLOCK)/scan.tcl $(BLOCK)/floorplan.tcl \
+	  $(BLOCK)/pins.tcl $(BLOCK)/pdn.tcl $(BLOCK)/tracks.tcl $(BLOCK)/layers.tcl \
+	  frozen-outline $(wildcard $(FROZEN_OUTLINE))
+
+$(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
+	@$(KEY) $@ $< $(BLOCK)/place.mk $(BLOCK)/route.tcl $(LIB)/corners.tcl $(LIB)/report.tcl \
+	  $(LIB)/units.tcl $(LIB)/image.tcl
+
+$(KEYS)/cts.key: $(KEYS)/place.key FORCE
+	@$(KEY) $@ $< $(BLOCK)/cts.mk $(BLOCK)/clock.tcl $(BLOCK)/eco.tcl
+
+$(KEYS)/route.key: $(KEYS)/cts.key FORCE
+	@$(KEY) $@ $< $(BLOCK)/route.mk $(BLOCK)/route.tcl
+
+$(KEYS)/final.key: $(KEYS)/route.key FORCE
+	@$(KEY) $@ $< $(BLOCK)/final.mk
+
+# Synthesis: Yosys netlist, then the database with per-unit cell counts
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(KEYS)/synth.key
+	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	echo "source $(abspath $(SDC))" > $(SDC_WRAPPER)
+	$(ORFS) do-yosys
+	$(ORFS) do-1_synth
+	ODB=$@ REPORT=$(REPORTS)/units_synth.txt $(OPENROAD_RUN) $(LIB)/units.tcl > $(LOGS)/units_synth.log
+
+# Floorplan: outline, scan flops, SRAMs, pins, power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key | $(RESULTS)/1_synth.odb
+	echo "source $(abspath $(SDC))" > $(SDC_WRAPPER)
+	cp $(SDC_WRAPPER) $(RESULTS)/1_synth.sdc
+	if [ -f $(FROZEN_OUTLINE) ]; then \
+	  cp $(FROZEN_OUTLINE) $(OUTLINE); \
+	else \
+	  ODB=$(RESULTS)/1_synth.odb OUTLINE=$(OUTLINE) $(ORFS_ENV) $(OPENROAD_RUN) $(LIB)/outline.tcl \
+	    > $(LOGS)/2_0_outline.log; \
+	fi
+	cat $(OUTLINE)
+	$(ORFS) do-floorplan \
+	  DIE_AREA="$$(sed -n 's/^die_area //p' $(OUTLINE))" \
+	  CORE_AREA="$$(sed -n 's/^core_area //p' $(OUTLINE))"
+
+ORFS_ENV = CORE_UTILIZATION_PCT=$(call setting,floorplan,CORE_UTILIZATION_PCT) \
+  CORE_ASPECT_RATIO=$(call setting,floorplan,CORE_ASPECT_RATIO) \
+  CELL_AREA_GROWTH=$(call setting,floorplan,CELL_AREA_GROWTH)
+setting = $(shell sed -n 's/^export $(2) *= *//p' $(BLOCK)/$(1).mk)
+
+# Placement up to the resizer's repair after global placement, the stage
+# that CI runs, with its timing, congestion and picture
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
+
+place: $(REPORTS)/3_place.timing.rpt
+	@status=0; \
+	for sdc in $(SDC) $(MODE_SDCS); do \
+	  grid=$$([ $$sdc = $(SDC) ] && echo 1 || echo 0); \
+	  log=$(LOGS)/3_8_checks_$$(basename $$sdc .sdc).log; \
+	  ODB=$(RESULTS)/3_4_place_resized.odb SDC=$$sdc GRID=$$grid $(ORFS_LIBS) \
+	    $(OPENROAD_RUN) $(LIB)/checks.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^CHECK|^Error|ERROR" $$log || { echo "no check ran: $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+$(RESULTS)/3_4_place_resized.odb: $(KEYS)/place.key | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+
+$(REPORTS)/3_place.timing.rpt: $(RESULTS)/3_4_place_resized.odb
+	ODB=$< SDC=$(SDC) REPORT=$(REPORTS)/3_place ROUTE_TCL=$(BLOCK)/route.tcl $(ORFS_LIBS) \
+	  $(OPENROAD_RUN) $(LIB)/report.tcl > $(LOGS)/3_6_report.log
+	ODB=$< REPORT=$(REPORTS)/units_place.txt $(OPENROAD_RUN) $(LIB)/units.tcl > $(LOGS)/units_place.log
+	QT_QPA_PLATFORM=offscreen ODB=$< IMAGE=$(REPORTS)/3_place.png $(OPENROAD_RUN) $(LIB)/image.tcl \
+	  > $(LOGS)/3_7_image.log 2>&1 || echo "no picture: see $(LOGS)/3_7_image.log"
+	cat $@
+
+ORFS_LIBS = SLOW_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib" \
+  FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib"
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Detailed placement, clock tree and the repair after it
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key | $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+# Global route with repair and antennas, detailed route, fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final reports and the GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+signoff: $(RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/$(DESIGN).toml
+
+# Constraints and taps on the placed design, as CI runs them
+signoff-early: $(RESULTS)/3_4_place_resized.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff-early
+
+# The project's own floorplan and scan check on the placed design
+check-floorplan: $(RESULTS)/3_4_place_resized.odb
+	ODB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# The same check must fail on a pin moved to the wrong edge and on a
+# signal layer above Metal5
+check-floorplan-selftest: $(RESULTS)/3_4_place_resized.odb
+	ODB=$< OUT=$(BUILD)/selftest $(OPENROAD_RUN) scripts/check_floorplan_cases.tcl
+	@for case in $(BUILD)/selftest/*.odb; do \
+	  if ODB=$$case $(OPENROAD_RUN) scripts/check_floorplan.tcl > $$case.log 2>&1; then \
+	    echo "check_floorplan passed $$case, which it must fail"; exit 1; \
+	  else \
+	    echo "check_floorplan failed $$(basename $$case) as expected:"; grep FAIL $$case.log | head -3; \
+	  fi; \
+	done
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,11 @@
+# Implementation constraints: functional clocks with scan_en, scan_mode and
+# bist_en left free, so that placement and repair also see the shift and
+# BIST paths (hold on the scan chains in particular). Sign-off times each
+# mode from its own file.
+set acq_period 7.2917
+set pclk_period 20.0
+set constraints_dir [file dirname [file normalize [info script]]]
+
+source $constraints_dir/clocks.sdc
+source $constraints_dir/ports.sdc
+source $constraints_dir/crossings.sdc

@@ -1,0 +1,13 @@
+# Clock tree and the repair after it
+# Liberty's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+
+# Port budgets follow the built tree, so timing repair waits for the SDC
+# to be read again with clock_tree_built set (clock.tcl)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0

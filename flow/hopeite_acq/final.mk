@@ -1,0 +1,2 @@
+# Fill and GDS
+export USE_FILL = 1

@@ -1,0 +1,55 @@
+# SRAM placement, halos and channel blockages
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set core [list [expr {[$core_box xMin] / double($dbu)}] [expr {[$core_box yMin] / double($dbu)}] \
+  [expr {[$core_box xMax] / double($dbu)}] [expr {[$core_box yMax] / double($dbu)}]]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $plan::sram_master } {
+    lappend banks [list [$inst getName] $inst]
+  }
+}
+set banks [lsort -dictionary -index 0 $banks]
+if { [llength $banks] != 8 } {
+  utl::error FLW 920 "Expected 8 SRAMs of $plan::sram_master, found [llength $banks]"
+}
+
+set master [[lindex $banks 0 1] getMaster]
+set width [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+set slots [plan::sram_slots $core $width $height]
+
+foreach bank $banks slot $slots {
+  lassign $bank name inst
+  lassign $slot x y orient
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  utl::info FLW 921 [format "%s %s at (%.2f, %.2f)" $name $orient [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+proc blockage {block dbu x1 y1 x2 y2} {
+  if { $x2 <= $x1 || $y2 <= $y1 } {
+    return
+  }
+  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+# Placement halos: the full halo on the sides without pins, a narrow one
+# on the pin side so that the capture registers sit close to the pins
+set halo $plan::halo
+set pin_halo $plan::pin_halo
+foreach slot $slots {
+  lassign $slot x y orient
+  set top [expr {$y + $height}]
+  set right [expr {$x + $width}]
+  set below [expr {$orient eq "R0" ? $pin_halo : $halo}]
+  set above [expr {$orient eq "R0" ? $halo : $pin_halo}]
+  blockage $block $dbu [expr {$x - $halo}] [expr {$y - $below}] [expr {$right + $halo}] [expr {$top + $above}]
+}

@@ -1,0 +1,6 @@
+# Placement
+# Timing-driven global placement crashes on this kit once scan flops are in
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
