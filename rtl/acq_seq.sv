@@ -1,0 +1,247 @@
+// Search scheduler. Lane k takes hypotheses 3k to 3k+2 of every offset, with
+// the four segments of a hypothesis in consecutive cycles, so all lanes step
+// through the same position (slot, segment) and an offset takes 12 cycles.
+// A tracking request is issued before a segment 0, or at once when no offset
+// is in progress, and holds all four lanes for that cycle.
+
+module acq_seq (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // commands and fields
+  input  logic         cmd_search_start,
+  input  logic         cmd_search_stop,
+  input  logic [13:0]  cfg_search_count,
+  input  logic [127:0] cfg_uw,
+  input  logic [95:0]  cfg_hyp_step,
+  input  logic         park_stop,
+
+  // window
+  input  logic         win_ready,
+  input  logic [12:0]  win_offset,
+  input  logic         win_idle,
+  output logic         win_enable,
+  output logic         win_advance,
+  output logic [1:0]   win_segment,
+
+  // tracking requests
+  input  logic         trk_req_sat,
+  input  logic         trk_req_ter,
+  output logic         trk_ack_sat,
+  output logic         trk_ack_ter,
+
+  // lane issue
+  output logic         issue_search,
+  output logic [1:0]   issue_segment,
+  output logic [1:0]   issue_slot,
+  output logic [31:0]  issue_chips,
+  output logic [31:0]  issue_phase,
+  output logic [3:0]   issue_track,
+
+  // results to the peak detector
+  output logic         result_valid,
+  output logic [12:0]  result_offset,
+  output logic [1:0]   result_slot,
+  input  logic         peak_pending,
+
+  // status
+  output logic         search_busy,
+  output logic [23:0]  search_cycles,
+  output logic [13:0]  search_done_count,
+  output logic         irq_search_done,
+
+  // park
+  output logic         seq_idle,
+  output logic         lanes_idle
+);
+
+  logic [127:0] unique_word;
+  logic [95:0]  steps;
+  logic [13:0]  remaining;
+  logic         in_offset;
+  logic [1:0]   slot;
+  logic [1:0]   segment;
+  logic         counting;
+  logic         started;
+
+  logic         boundary;
+  logic         track_go;
+  logic         offset_go;
+  logic         search_go;
+  logic         last_segment;
+  logic         last_issue;
+  logic         finished;
+
+  // Lane pipeline shadow, one place per stage after issue (correlate, rotate, add)
+  // and one more for the cycle after a tracking write
+  logic [2:0]   stage_busy;
+  logic [2:0]   stage_result;
+  logic [12:0]  stage_offset [3];
+  logic [1:0]   stage_slot [3];
+  logic [3:0]   stage_track;
+
+  // Issue decision
+  assign boundary = ~in_offset | (segment == 2'd0);
+  assign track_go = (trk_req_sat | trk_req_ter) & boundary;
+  assign offset_go = search_busy & ~in_offset & (remaining != 14'd0) & win_ready & ~park_stop;
+  assign search_go = ~track_go & (in_offset | offset_go);
+  assign last_segment = (slot == 2'd2) & (segment == 2'd3);
+  assign last_issue = search_go & last_segment & (remaining == 14'd0);
+
+  assign trk_ack_sat = track_go & trk_req_sat;
+  assign trk_ack_ter = track_go & trk_req_ter;
+  assign issue_track = {{2{trk_ack_ter}}, {2{trk_ack_sat}}};
+
+  assign issue_search = search_go;
+  assign issue_segment = segment;
+  assign issue_slot = slot;
+  assign issue_chips = unique_word[32*segment +: 32];
+
+  // Phase of segment s is s times the hypothesis step, modulo one turn
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [7:0] step;
+      step = steps[8*(3*lane+int'(slot)) +: 8];
+      case (segment)
+        2'd0:    issue_phase[8*lane +: 8] = 8'd0;
+        2'd1:    issue_phase[8*lane +: 8] = step;
+        2'd2:    issue_phase[8*lane +: 8] = {step[6:0], 1'b0};
+        default: issue_phase[8*lane +: 8] = step + {step[6:0], 1'b0};
+      endcase
+    end
+  end
+
+  // Window control
+  // The window shifts at the edge that issues an offset's last segment.
+  assign win_enable = search_busy & ((remaining != 14'd0) | in_offset);
+  assign win_advance = search_go & last_segment;
+  assign win_segment = segment;
+
+  // Search position
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unique_word <= '0;
+      steps <= '0;
+      remaining <= '0;
+      in_offset <= 1'b0;
+      slot <= '0;
+      segment <= '0;
+    end else if (cmd_search_start) begin
+      unique_word <= cfg_uw;
+      steps <= cfg_hyp_step;
+      remaining <= cfg_search_count;
+      in_offset <= 1'b0;
+      slot <= '0;
+      segment <= '0;
+    end else if (cmd_search_stop) begin
+      remaining <= '0;
+      in_offset <= 1'b0;
+      slot <= '0;
+      segment <= '0;
+    end else if (search_go) begin
+      if (offset_go) begin
+        remaining <= remaining - 14'd1;
+      end
+      in_offset <= ~last_segment;
+      segment <= segment + 2'd1;
+      if (segment == 2'd3) begin
+        slot <= last_segment ? 2'd0 : slot + 2'd1;
+      end
+    end
+  end
+
+  // Status
+  // The search ends once its last result has left the lanes and the peak detector.
+  assign finished = search_busy & ~in_offset & (remaining == 14'd0) & ~(|stage_result) & ~peak_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_busy <= 1'b0;
+      irq_search_done <= 1'b0;
+      search_done_count <= '0;
+    end else begin
+      irq_search_done <= 1'b0;
+      if (cmd_search_start) begin
+        search_busy <= 1'b1;
+        search_done_count <= '0;
+      end else if (cmd_search_stop) begin
+        search_busy <= 1'b0;
+      end else begin
+        if (search_go & last_segment) begin
+          search_done_count <= search_done_count + 14'd1;
+        end
+        if (finished) begin
+          search_busy <= 1'b0;
+          irq_search_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Cycle counter, from the first issued segment to the last, both included
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_cycles <= '0;
+      counting <= 1'b0;
+      started <= 1'b0;
+    end else if (cmd_search_start) begin
+      search_cycles <= '0;
+      counting <= 1'b0;
+      started <= 1'b0;
+    end else if (cmd_search_stop) begin
+      counting <= 1'b0;
+    end else if (search_go & ~started) begin
+      search_cycles <= 24'd1;
+      counting <= 1'b1;
+      started <= 1'b1;
+    end else if (counting) begin
+      search_cycles <= search_cycles + 24'd1;
+      counting <= ~last_issue;
+    end
+  end
+
+  // Lane pipeline shadow
+  // Results in flight are dropped at a start or stop, so none reaches the
+  // new candidate list. The lanes still finish their writes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_busy <= '0;
+      stage_result <= '0;
+      stage_track <= '0;
+      for (int s = 0; s < 3; s++) begin
+        stage_offset[s] <= '0;
+        stage_slot[s] <= '0;
+      end
+    end else begin
+      stage_busy <= {stage_busy[1:0], search_go | track_go};
+      stage_track <= {stage_track[2:0], track_go};
+      if (cmd_search_start | cmd_search_stop) begin
+        stage_result <= '0;
+      end else begin
+        stage_result <= {stage_result[1:0], search_go & (segment == 2'd3)};
+      end
+      if (search_go & (segment == 2'd3)) begin
+        stage_offset[0] <= win_offset;
+        stage_slot[0] <= slot;
+      end
+      if (stage_result[0]) begin
+        stage_offset[1] <= stage_offset[0];
+        stage_slot[1] <= stage_slot[0];
+      end
+      if (stage_result[1]) begin
+        stage_offset[2] <= stage_offset[1];
+        stage_slot[2] <= stage_slot[1];
+      end
+    end
+  end
+
+  assign result_valid = stage_result[2];
+  assign result_offset = stage_offset[2];
+  assign result_slot = stage_slot[2];
+
+  // Park
+  // The status pulse must have fallen before the clock may stop.
+  assign seq_idle = ~in_offset & ~(search_busy & (remaining == 14'd0)) & ~irq_search_done & win_idle;
+  assign lanes_idle = ~(|stage_busy) & ~stage_track[3];
+
+endmodule
