@@ -45,11 +45,8 @@ set acq_scan_budget [expr {0.4 * $acq_period}]
 set pclk_scan_budget [expr {0.4 * $pclk_period}]
 set acq_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set acq_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$acq_edge -max $acq_scan_budget [concat $acq_scan_inputs [get_ports scan_en]]
-set_input_delay {*}$acq_edge -min 0.0 [concat $acq_scan_inputs [get_ports scan_en]]
-# scan_mode is set before a test starts and held throughout it
-set_input_delay {*}$acq_edge -max 0.0 [get_ports scan_mode]
-set_input_delay {*}$acq_edge -min 0.0 [get_ports scan_mode]
+set_input_delay {*}$acq_edge -max $acq_scan_budget [concat $acq_scan_inputs [get_ports {scan_en scan_mode}]]
+set_input_delay {*}$acq_edge -min 0.0 [concat $acq_scan_inputs [get_ports {scan_en scan_mode}]]
 set_input_delay {*}$pclk_edge -max $pclk_scan_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$pclk_edge -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$acq_edge -max $acq_scan_budget $acq_scan_outputs

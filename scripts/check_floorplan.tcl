@@ -152,7 +152,16 @@ set strip [um [expr {$sram_west - [$core xMin]}]]
 result west_strip [expr {$strip >= $west_strip_min}] [format "%.0f um west of the SRAMs (at least %.0f)" $strip $west_strip_min]
 result south_east [expr {[um [expr {[$core xMax] - $sram_east}]] < 20}] "SRAM block against the east edge"
 
-# Keep-out: no standard cell within keep_out of an SRAM
+# Keep-out: no standard cell within keep_out of an SRAM. Buffers that the
+# resizer adds after global placement sit anywhere until legalization, so
+# an unlegalized database is legalized here first, in memory only.
+sta::redirect_string_begin
+set illegal [catch { check_placement } violations]
+sta::redirect_string_end
+if { $illegal || $violations > 0 } {
+  detailed_placement
+  puts "NOTE placement legalized in memory for the keep-out check"
+}
 set margin [expr {round($keep_out * [$block getDbUnitsPerMicron])}]
 set intruders {}
 foreach inst $cells {

@@ -19,6 +19,25 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# Port drivers and loads, every mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports: the tester gets 40% of the chain clock's period on each side
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+# Shift mode: the functional ports keep their functional budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -53,3 +53,37 @@ foreach slot $slots {
   set above [expr {$orient eq "R0" ? $halo : $pin_halo}]
   blockage $block $dbu [expr {$x - $halo}] [expr {$y - $below}] [expr {$right + $halo}] [expr {$top + $above}]
 }
+
+# The ring and the guard correlator stay in the west strip, the channels
+# and the band above row 4, next to the SRAM pins that they use. Nets
+# between the channels and the logic region then leave through the west
+# end of the channels instead of crossing an SRAM row, where no vertical
+# layer is free.
+lassign $core llx lly urx ury
+set west [lindex $slots 0 0]
+set row2_top [expr {[lindex $slots 2 1] + $height}]
+set row3 [lindex $slots 4 1]
+set row4_top [expr {[lindex $slots 6 1] + $height}]
+set region [odb::dbRegion_create $block strip]
+$region setRegionType INCLUSIVE
+proc region_box {region dbu x1 y1 x2 y2} {
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+region_box $region $dbu $llx $lly [expr {$west - $halo}] [expr {$row4_top + $plan::row4_band}]
+region_box $region $dbu [expr {$west - $halo}] $lly $urx [expr {[lindex $slots 0 1] - $pin_halo}]
+region_box $region $dbu [expr {$west - $halo}] [expr {$row2_top + $pin_halo}] $urx [expr {$row3 - $pin_halo}]
+region_box $region $dbu [expr {$west - $halo}] [expr {$row4_top + $pin_halo}] $urx [expr {$row4_top + $plan::row4_band}]
+set group [odb::dbGroup_create $region strip_cells]
+set members 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set unit [lindex [split [$inst getName] /] 0]
+  if { $unit in $plan::strip_units } {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 922 "Cells held in the west strip and channels: $members"

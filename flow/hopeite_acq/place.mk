@@ -4,3 +4,4 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl

@@ -10,6 +10,10 @@ namespace eval plan {
   variable column_gap 9.6
   variable pin_halo 5.0
   variable halo 10.0
+  # Units that live in the west strip and the SRAM channels
+  variable strip_units {u_ring u_gcor}
+  # Height of the band above row 4 where its capture registers sit
+  variable row4_band 60.0
   variable site 0.48
   variable row 3.78
   # Row from the south: orientation and the side its pins face
