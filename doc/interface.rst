@@ -83,7 +83,9 @@ port                    dir  description
 ``bist_dout`` [63:0]    out  read data
 ======================  ===  ================================================================
 
-All ``bist_`` inputs are registered at the south edge. ``bist_en`` passes three stages s1, s2 and s3. The banks' ``A_BIST_EN`` is s2, ``A_BIST_MEN`` of bank b is ``bist_men[b]`` registered and gated by s1, s2 and s3 all being 1, and the functional enables are allowed only while s1, s2 and s3 are all 0. So on entry and exit no bank is enabled in the cycle before or after ``A_BIST_EN`` changes, as the SRAM requires. The first BIST access is sampled at the fourth edge after ``bist_en`` rises. The others are sampled at every edge. For an access sampled at edge k, the read data of the bank selected by ``bist_rsel`` (sampled with it) appears on ``bist_dout`` after edge k+3 and is held until the next read. ``A_BIST_EN`` and all bank enables are 0 while ``scan_mode`` is 1.
+All ``bist_`` inputs are registered at the south edge, and the banks take a registered access at the following edge. ``bist_en`` passes three stages s1, s2 and s3. The banks' ``A_BIST_EN`` is s2, ``A_BIST_MEN`` of bank b is ``bist_men[b]`` registered and gated by s1, s2 and s3 all being 1, and the functional enables are allowed only while s1, s2 and s3 are all 0. So on entry and exit no bank is enabled in the cycle before or after ``A_BIST_EN`` changes, as the SRAM requires.
+
+If ``bist_en`` is first sampled high at edge e, accesses sampled at the port at edge e+2 and later are performed. For a read sampled at edge j, the data of the bank selected by ``bist_rsel`` (sampled with it) appears on ``bist_dout`` after edge j+4, through the bank's capture register, the bank select register and the output register, and is held until the next read. ``A_BIST_EN`` and all bank enables are 0 while ``scan_mode`` is 1.
 
 Scan (south)
 ~~~~~~~~~~~~

@@ -227,18 +227,41 @@ reset                effect
 
 In ``scan_mode`` the resets come straight from the pins, bypassing the synchronizers.
 
+Corner cases
+------------
+
+These rules complete the sections above where two events meet. The testbench checks the ones that a port or register can show.
+
+Search
+  A live search takes the samples accepted at or after the edge at which the start command acts. ``SEARCH_DONE`` counts the offsets whose last segment has been issued, and ``SEARCH_CYCLES`` does not count while the engine is parked. A ``SEARCH_COUNT`` of 0 ends the search at once with the interrupt and leaves ``SEARCH_CYCLES`` at 0. A stop keeps the list as it stands, drops later results, and clears ``search_busy`` without the interrupt. ``search_busy`` falls, and ``search_done`` is set, one edge after the last insert. A start and a freeze in one commit act in that order, so the copy is empty. A candidate place beyond the count reads 0 in both words. The first live offset after leaving park mixes samples from before and after park.
+
+Commands in park
+  A commit while the engine is parked still acts. Each command opens its group's root gate for one edge, so tracking loads, handover requests and the search start, stop and freeze act in park. An interrupt pulse from a stopped group is counted only in the cycle after that group's clock edge.
+
+Ring and guard correlator
+  A change of N, G or ``ring_src`` clears the correlator even while it or capture is off. Changing ``GCOR_CFG.n`` between 2 and 3 (both 4096) is not a change. A ring sample in the cycle of a clear is the first sample of the new history. A capture write that meets BIST is lost, but W and V advance. A capture restart in the cycle that writes the last full word still writes it, with V = 0 and B = W + 1.
+
+Park
+  A park commit always completes. If the unpark is committed while the engine drains, the gates close for at least one cycle and a normal unpark follows.
+
+Tracking
+  The interrupt bit ``<path>_lock_change`` is set on any change of the lock flag, from a symbol update, from leaving park or from a load. ``trk_<path>_lock`` follows the flag only with ``sym`` and when the engine leaves park, so a load does not change the output. ``sym`` and ``ho_valid`` rise two cycles after the update's phase step. A software request that arrives in the cycle in which a pending one is issued stays pending. A load that acts one cycle before an update's discriminator step drops that step.
+
+Resets and the APB
+  ``presetn`` alone during a commit drops it if the engine has not yet seen the request, and otherwise the engine applies it in full from the holding flops. The same holds for a read. ``COMMIT_STATUS.engine_reset`` stays 1 for two or three ``pclk`` cycles after the ``acq_rst_n`` release has been synchronized, until the engine side has seen both requests low. After ``presetn`` the ``pclk`` side takes the engine as running. A write to ``IRQ_MASK`` while a commit is busy is refused like any configuration write. An unaligned address is not in the map. A read of ``COMMIT`` returns 0 without error. Reads of 0x200 to 0x3FF in park, ``CAND_COUNT`` included, are refused by the synchronized ``parked`` flag. An access phase that arrives without its setup phase gets one wait state.
+
 Unit boundaries
 ---------------
 
-The units of the plan keep their names. Inside the top level they meet at these signals, all on ``acq_clk`` unless noted:
+The units of the plan keep their names, except that ``u_apb`` is built as two instances, ``u_apb_regs`` on ``pclk`` and ``u_apb_engine`` on ``acq_clk``, which meet only through the crossings. Inside the top level they meet at these signals, all on ``acq_clk`` unless noted:
 
 =====================  =====================  ======================================================================================
 from                   to                     signals
 =====================  =====================  ======================================================================================
 ``u_clk``              all                    gated clocks ``clk_search``, ``clk_ring``, ``clk_gcor``, ``clk_trk``, ``clk_sin``, and ``park_stop`` (stop new work), ``parked``, ``unpark`` (one-cycle pulse after the gates open), ``bist_stage1``
 units                  ``u_clk``              ``*_idle`` flags, used by the park sequence
-``u_apb``              all                    configuration copy ``cfg_*``, one-cycle commands ``cmd_*``, read address ``rd_addr``
-units                  ``u_apb``              status flops, read port data (two cycles after ``rd_addr``), interrupt pulses ``irq_*``
+``u_apb_engine``       all                    configuration copy ``cfg_*``, one-cycle commands ``cmd_*``, read address ``rd_addr``
+units                  ``u_apb_engine``       status flops, read port data (two cycles after ``rd_addr``), interrupt pulses ``irq_*``
 ``u_sin``              ``u_win``, ``u_ring``  accepted samples per stream with their index (``live_sat_*``, ``live_ter_*``)
 ``u_sin``              ``u_trk``              18-sample live window per stream and the index of its newest sample
 ``u_trk``              ``u_seq``              tracking request per path, with the early and late samples, the chip slice and the phasor index

@@ -100,7 +100,11 @@ module acq_ring (
       write_req <= take & (slot_now == 2'd3);
       write_bank <= 8'b1 << ring_wptr[10:8];
       if (take) begin
-        word_q[16*slot_now +: 16] <= take_sample;
+        for (int k = 0; k < 4; k++) begin
+          if (slot_now == 2'(k)) begin
+            word_q[16*k +: 16] <= take_sample;
+          end
+        end
         slot <= slot_now + 2'd1;
       end else if (restart) begin
         slot <= '0;
@@ -208,15 +212,9 @@ module acq_ring (
   assign read_addr = gcor_req ? gcor_addr : replay_addr;
   assign access_addr = write_req ? wptr : read_addr;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      if (write_req) begin
-        bank_men[b] = write_bank[b] & func_open & ~scan_mode;
-      end else begin
-        bank_men[b] = read_req & (read_addr[10:8] == 3'(b)) & func_open & ~scan_mode;
-      end
-    end
-  end
+  logic [7:0]  read_bank;
+  assign read_bank = {8{read_req}} & (8'b1 << read_addr[10:8]);
+  assign bank_men = (write_req ? write_bank : read_bank) & {8{func_open & ~scan_mode}};
 
   // banks
   logic [511:0] capture_data;
@@ -253,7 +251,17 @@ module acq_ring (
   logic       bist_read;
   logic [63:0] read_data;
 
+  logic [63:0] selected_data;
   assign bist_read = (|bank_bist_men) & bist_ren_q;
+
+  always_comb begin
+    selected_data = capture_data[63:0];
+    for (int b = 1; b < 8; b++) begin
+      if (sel_p2 == 3'(b)) begin
+        selected_data = capture_data[64*b +: 64];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,7 +281,7 @@ module acq_ring (
       sel_p1 <= bist_read ? bist_rsel_q : access_addr[10:8];
       sel_p2 <= sel_p1;
       if (|tag_p2) begin
-        read_data <= capture_data[64*sel_p2 +: 64];
+        read_data <= selected_data;
       end
       if (tag_p3[2]) begin
         bist_dout <= read_data;
