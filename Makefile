@@ -186,17 +186,26 @@ signoff-early: $(RESULTS)/3_4_place_resized.odb
 check-floorplan: $(RESULTS)/3_4_place_resized.odb
 	ODB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-# The same check must fail on a pin moved to the wrong edge and on a
-# signal layer above Metal5
+# The same check must fail on a pin moved to the wrong edge, on an SRAM
+# turned the wrong way, and on settings that route signals on TopMetal2
+SELFTEST := $(BUILD)/selftest
+
 check-floorplan-selftest: $(RESULTS)/3_4_place_resized.odb
-	ODB=$< OUT=$(BUILD)/selftest $(OPENROAD_RUN) scripts/check_floorplan_cases.tcl
-	@for case in $(BUILD)/selftest/*.odb; do \
-	  if ODB=$$case $(OPENROAD_RUN) scripts/check_floorplan.tcl > $$case.log 2>&1; then \
-	    echo "check_floorplan passed $$case, which it must fail"; exit 1; \
+	rm -rf $(SELFTEST)
+	ODB=$< OUT=$(SELFTEST) $(OPENROAD_RUN) scripts/check_floorplan_cases.tcl > $(LOGS)/selftest_cases.log
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal2/' $(BLOCK)/route.mk > $(SELFTEST)/route.mk
+	@status=0; \
+	for case in $(SELFTEST)/pin_on_east_edge.odb $(SELFTEST)/sram_row2_facing_south.odb settings:$(SELFTEST)/route.mk; do \
+	  odb=$$case; settings="$(wildcard $(BLOCK)/*.mk)"; \
+	  case $$case in settings:*) odb=$<; settings=$${case#settings:};; esac; \
+	  log=$(SELFTEST)/$$(basename $${case#settings:}).log; \
+	  if ODB=$$odb SETTINGS="$$settings" $(OPENROAD_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "check_floorplan passed $$case, which it must fail"; status=1; \
 	  else \
-	    echo "check_floorplan failed $$(basename $$case) as expected:"; grep FAIL $$case.log | head -3; \
+	    echo "check_floorplan fails $$(basename $${case#settings:}) as it must:"; grep "^FAIL" $$log | head -3; \
 	  fi; \
-	done
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

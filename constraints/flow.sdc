@@ -1,11 +1,17 @@
-# Implementation constraints: functional clocks with scan_en, scan_mode and
-# bist_en left free, so that placement and repair also see the shift and
-# BIST paths (hold on the scan chains in particular). Sign-off times each
-# mode from its own file.
+# Implementation constraints: functional clocks with scan_en and bist_en
+# left free, so that placement and repair also see the shift and BIST
+# paths (hold on the scan chains in particular). Sign-off times each mode
+# from its own file.
 set acq_period 7.2917
 set pclk_period 20.0
 set constraints_dir [file dirname [file normalize [info script]]]
 
 source $constraints_dir/clocks.sdc
+
+# scan_mode is static within every mode. The reset bypass and the forced
+# clock gates that it selects are timed by the shift mode at 25 MHz, so
+# the implementation need not fit them into an acq_clk cycle.
+set_case_analysis 0 [get_ports scan_mode]
+
 source $constraints_dir/ports.sdc
 source $constraints_dir/crossings.sdc

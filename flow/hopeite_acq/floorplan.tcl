@@ -54,6 +54,11 @@ foreach slot $slots {
   blockage $block $dbu [expr {$x - $halo}] [expr {$y - $below}] [expr {$right + $halo}] [expr {$top + $above}]
 }
 
+# The routing channel between the columns stays free of cells
+set west_right [expr {[lindex $slots 0 0] + $width}]
+set east_left [lindex $slots 1 0]
+blockage $block $dbu $west_right [lindex $slots 0 1] $east_left [expr {[lindex $slots 6 1] + $height}]
+
 # The ring and the guard correlator stay in the west strip, the channels
 # and the band above row 4, next to the SRAM pins that they use. Nets
 # between the channels and the logic region then leave through the west

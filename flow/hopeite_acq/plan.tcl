@@ -7,7 +7,9 @@ namespace eval plan {
   variable south_channel 70.0
   variable middle_channel 80.0
   variable back_to_back 7.56
-  variable column_gap 9.6
+  # Between the columns: a vertical routing channel joining the south,
+  # middle and north channels, since no vertical layer crosses an SRAM
+  variable column_gap 60.0
   variable pin_halo 5.0
   variable halo 10.0
   # Units that live in the west strip and the SRAM channels
