@@ -135,7 +135,7 @@ Let n be the index of the accepted sample in its stream, counted from 0 after ``
 Every update, symbol end or not, asserts ``trk_<path>_upd`` for one cycle, exactly one edge after the edge that writes its entries, with ``trk_<path>_phase`` = the phasor index that the update used (phase[15:8] before step 3). The outputs are described in the interface description.
 
 Latency
-  We count from the ``acq_clk`` edge that accepts a sample (``valid`` and ``ready`` both 1) to the edge that writes its tracking entries. The limit is 10 edges. The planned worst case is 9, for a request that arrives just after a hypothesis started: input register 1, live window 2, wait for the hypothesis boundary to issue 6, correlate 7, rotate with the entry read beside it 8, add and write 9. Because ``trk_<path>_upd`` rises exactly one edge after the write, the testbench measures the latency as the edge that raises ``trk_<path>_upd``, less one, less the accepting edge.
+  We count from the ``acq_clk`` edge that accepts a sample (``valid`` and ``ready`` both 1) to the edge that writes its tracking entries. The limit is 10 edges. The worst case is 9, for a request that arrives just after a hypothesis started: input register 1, live window 2, the scheduler's decision at the next hypothesis boundary registered at 5, issue 6, correlate 7, rotate with the entry read beside it 8, add and write 9. The discriminator then steps phase, freq and tau within the sample period, so the next sample of the path is issued with them. Because ``trk_<path>_upd`` rises exactly one edge after the write, the testbench measures the latency as the edge that raises ``trk_<path>_upd``, less one, less the accepting edge.
 
 Order of the paths
   Updates of the two paths are processed in the order their samples were accepted. Samples accepted in the same cycle are processed satellite first.
@@ -274,12 +274,12 @@ units                  ``u_apb_engine``       status flops, read port data (two 
 Lanes
 -----
 
-``LANES`` is 4. A lane has four stages: issue (segment select), correlate, rotate with the entry read beside it, and add. The accumulate loop is one cycle: the read register, the 16-bit saturating adder and the write-to-read bypass mux feed the read register again, because the next segment of a hypothesis is in the read stage while the previous one is in the add stage. No multicycle path is used.
+``LANES`` is 4. The scheduler's decision is registered before it reaches the lanes, together with the window's segment, already turned by its chips. A lane then has four stages: issue, correlate, rotate with the entry read beside it, and add. The accumulate loop is one cycle: the read register, the 16-bit saturating adder and the write-to-read bypass mux feed the read register again, because the next segment of a hypothesis is in the read stage while the previous one is in the add stage. No multicycle path is used.
 
 Hypothesis file
 ---------------
 
-16 entries of 16-bit I and Q in flops: 0 to 11 for the search, 12 to 15 for tracking (satellite early, satellite late, terrestrial early, terrestrial late). Lane k writes its search entries 3k to 3k+2 and its tracking entry 12+k, so no two write ports ever meet on one entry. It has six read ports: one per lane, one for the tracking controller and one for software. Each read port is registered and returns the value being written when it reads an entry in the cycle of a write to it.
+16 entries of 16-bit I and Q in flops: 0 to 11 for the search, 12 to 15 for tracking (satellite early, satellite late, terrestrial early, terrestrial late). Lane k writes its search entries 3k to 3k+2 and its tracking entry 12+k, so no two write ports ever meet on one entry. It has six read ports: one per lane, one for the tracking controller and one for software. Each read port is registered. A lane's port returns the value being written when it reads an entry in the cycle of a write to it, which the accumulate loop needs. The software port registers its address first and then reads the entries, so a read whose address arrives in the cycle of a write also returns the written value. The tracking controller reads a path's entries only after they have been written, and their next write is a sample period away, so its port has no bypass path.
 
 Floorplan
 ---------

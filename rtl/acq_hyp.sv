@@ -88,6 +88,8 @@ module acq_hyp (
   end
 
   // Tracking read port
+  // The controller reads a path's entries only after their written flag,
+  // and the next write to them is a sample period away, so no bypass is needed.
   logic [3:0] trk_entry;
 
   assign trk_entry = {2'b11, trk_rd_addr[1:0]};
@@ -97,18 +99,24 @@ module acq_hyp (
       trk_rd_data <= '0;
       trk_written <= '0;
     end else begin
-      trk_rd_data <= write_hit[trk_entry] ? write_value[trk_entry] : entry[trk_entry];
+      trk_rd_data <= entry[trk_entry];
       trk_written[0] <= write_hit[12] & write_hit[13];
       trk_written[1] <= write_hit[14] & write_hit[15];
     end
   end
 
   // Software read port
+  // The address is registered first, so the entries it then reads already
+  // hold a write made in the address cycle, which is the bypass by another route.
+  logic [3:0] sw_entry;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sw_entry <= '0;
       sw_rd_data <= '0;
     end else begin
-      sw_rd_data <= write_hit[sw_rd_addr] ? write_value[sw_rd_addr] : entry[sw_rd_addr];
+      sw_entry <= sw_rd_addr;
+      sw_rd_data <= entry[sw_entry];
     end
   end
 

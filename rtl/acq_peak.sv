@@ -217,18 +217,31 @@ module acq_peak (
 
   // Copy read port
   // An empty place or an address past the list reads 0.
+  // The address is registered first, because it comes from the APB engine.
+  logic [4:0]  read_address;
+  logic        read_word;
   logic [32:0] read_entry;
   logic        read_valid;
 
-  assign read_entry = frozen[cand_rd_addr[3:0]];
-  assign read_valid = ~cand_rd_addr[4] & frozen_valid[cand_rd_addr[3:0]];
+  assign read_entry = frozen[read_address[3:0]];
+  assign read_valid = ~read_address[4] & frozen_valid[read_address[3:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= '0;
+      read_word <= 1'b0;
+    end else begin
+      read_address <= cand_rd_addr;
+      read_word <= cand_rd_word;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_rd_data <= '0;
     end else if (!read_valid) begin
       cand_rd_data <= '0;
-    end else if (cand_rd_word) begin
+    end else if (read_word) begin
       cand_rd_data <= {19'd0, read_entry[16:4]};
     end else begin
       cand_rd_data <= {1'b1, 11'd0, read_entry[3:0], read_entry[32:17]};

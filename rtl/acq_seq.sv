@@ -22,7 +22,9 @@ module acq_seq (
   input  logic         win_idle,
   output logic         win_enable,
   output logic         win_advance,
+  output logic         win_issue,
   output logic [1:0]   win_segment,
+  output logic [31:0]  win_chips,
 
   // tracking requests
   input  logic         trk_req_sat,
@@ -72,13 +74,14 @@ module acq_seq (
   logic         last_issue;
   logic         finished;
 
-  // Lane pipeline shadow, one place per stage after issue (correlate, rotate, add)
-  // and one more for the cycle after a tracking write
-  logic [2:0]   stage_busy;
-  logic [2:0]   stage_result;
-  logic [12:0]  stage_offset [3];
-  logic [1:0]   stage_slot [3];
-  logic [3:0]   stage_track;
+  // Lane pipeline shadow, one place per stage after the decision (issue,
+  // correlate, rotate, add) and one more for the cycle after a tracking write
+  logic [3:0]   stage_busy;
+  logic [3:0]   stage_result;
+  logic [12:0]  stage_offset [4];
+  logic [1:0]   stage_slot [4];
+  logic [4:0]   stage_track;
+  logic [31:0]  phase_next;
 
   // Issue decision
   assign boundary = ~in_offset | (segment == 2'd0);
@@ -90,12 +93,6 @@ module acq_seq (
 
   assign trk_ack_sat = track_go & trk_req_sat;
   assign trk_ack_ter = track_go & trk_req_ter;
-  assign issue_track = {{2{trk_ack_ter}}, {2{trk_ack_sat}}};
-
-  assign issue_search = search_go;
-  assign issue_segment = segment;
-  assign issue_slot = slot;
-  assign issue_chips = unique_word[32*segment +: 32];
 
   // Phase of segment s is s times the hypothesis step, modulo one turn
   always_comb begin
@@ -103,11 +100,36 @@ module acq_seq (
       logic [7:0] step;
       step = steps[8*(3*lane+int'(slot)) +: 8];
       case (segment)
-        2'd0:    issue_phase[8*lane +: 8] = 8'd0;
-        2'd1:    issue_phase[8*lane +: 8] = step;
-        2'd2:    issue_phase[8*lane +: 8] = {step[6:0], 1'b0};
-        default: issue_phase[8*lane +: 8] = step + {step[6:0], 1'b0};
+        2'd0:    phase_next[8*lane +: 8] = 8'd0;
+        2'd1:    phase_next[8*lane +: 8] = step;
+        2'd2:    phase_next[8*lane +: 8] = {step[6:0], 1'b0};
+        default: phase_next[8*lane +: 8] = step + {step[6:0], 1'b0};
       endcase
+    end
+  end
+
+  // Issue register
+  // The decision is registered before it reaches the lanes, because the
+  // segment select and the tracking request fan out across all four lanes.
+  // The window registers its turned segment at the same edge, and the
+  // tracking operands stay stable for that extra cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_search <= 1'b0;
+      issue_track <= '0;
+      issue_segment <= '0;
+      issue_slot <= '0;
+      issue_chips <= '0;
+      issue_phase <= '0;
+    end else begin
+      issue_search <= search_go;
+      issue_track <= {{2{trk_ack_ter}}, {2{trk_ack_sat}}};
+      if (search_go) begin
+        issue_segment <= segment;
+        issue_slot <= slot;
+        issue_chips <= win_chips;
+        issue_phase <= phase_next;
+      end
     end
   end
 
@@ -115,7 +137,9 @@ module acq_seq (
   // The window shifts at the edge that issues an offset's last segment.
   assign win_enable = search_busy & ((remaining != 14'd0) | in_offset);
   assign win_advance = search_go & last_segment;
+  assign win_issue = search_go;
   assign win_segment = segment;
+  assign win_chips = unique_word[32*segment +: 32];
 
   // Search position
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,17 +232,17 @@ module acq_seq (
       stage_busy <= '0;
       stage_result <= '0;
       stage_track <= '0;
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         stage_offset[s] <= '0;
         stage_slot[s] <= '0;
       end
     end else begin
-      stage_busy <= {stage_busy[1:0], search_go | track_go};
-      stage_track <= {stage_track[2:0], track_go};
+      stage_busy <= {stage_busy[2:0], search_go | track_go};
+      stage_track <= {stage_track[3:0], track_go};
       if (cmd_search_start | cmd_search_stop) begin
         stage_result <= '0;
       end else begin
-        stage_result <= {stage_result[1:0], search_go & (segment == 2'd3)};
+        stage_result <= {stage_result[2:0], search_go & (segment == 2'd3)};
       end
       if (search_go & (segment == 2'd3)) begin
         stage_offset[0] <= win_offset;
@@ -232,16 +256,20 @@ module acq_seq (
         stage_offset[2] <= stage_offset[1];
         stage_slot[2] <= stage_slot[1];
       end
+      if (stage_result[2]) begin
+        stage_offset[3] <= stage_offset[2];
+        stage_slot[3] <= stage_slot[2];
+      end
     end
   end
 
-  assign result_valid = stage_result[2];
-  assign result_offset = stage_offset[2];
-  assign result_slot = stage_slot[2];
+  assign result_valid = stage_result[3];
+  assign result_offset = stage_offset[3];
+  assign result_slot = stage_slot[3];
 
   // Park
   // The status pulse must have fallen before the clock may stop.
   assign seq_idle = ~in_offset & ~(search_busy & (remaining == 14'd0)) & ~irq_search_done & win_idle;
-  assign lanes_idle = ~(|stage_busy) & ~stage_track[3];
+  assign lanes_idle = ~(|stage_busy) & ~stage_track[4];
 
 endmodule

@@ -421,7 +421,7 @@ module acq_trk (
     end
   end
 
-  // symbol end: lock and timing in S, the handover rule in H
+  // symbol end: timing in U, lock in S, the handover rule in H
   logic [1:0]        count_next;
   logic              lock_next;
   logic [5:0]        tau_next;
@@ -437,7 +437,7 @@ module acq_trk (
   logic              ho_target;
 
   assign other = ~h_path;
-  assign dll_wide = 10'(signed'(dll[s_path]));
+  assign dll_wide = 10'(signed'(dll_next));
   assign thr_wide = 10'(cfg_dll_thr);
 
   always_comb begin
@@ -457,11 +457,11 @@ module acq_trk (
       lock_next = 1'b0;
     end
 
-    tau_next = tau[s_path];
+    tau_next = tau[u_path];
     if (dll_wide > 10'sd0 && dll_wide >= thr_wide) begin
-      tau_next = tau[s_path] + 6'd1;
+      tau_next = tau[u_path] + 6'd1;
     end else if (dll_wide < 10'sd0 && dll_wide <= -thr_wide) begin
-      tau_next = tau[s_path] - 6'd1;
+      tau_next = tau[u_path] - 6'd1;
     end
 
     hand_request = ho_pending & (ho_target == h_path);
@@ -503,10 +503,17 @@ module acq_trk (
 
       // The step works on the path's state taken a cycle earlier. A load in
       // that cycle has already replaced it, so the step is dropped.
+      // Timing steps here rather than with the symbol's lock, so the next
+      // sample of the path takes its chips from the new tau.
       if (u_valid && !load_seen) begin
         phase[u_path] <= phase_now + phase_step;
         freq[u_path] <= freq_next;
-        dll[u_path] <= dll_next;
+        if (u_symbol && !ended[u_path]) begin
+          tau[u_path] <= tau_next;
+          dll[u_path] <= '0;
+        end else begin
+          dll[u_path] <= dll_next;
+        end
       end
 
       // After tau steps up, the next update sees chip phase 63 again. It
@@ -520,8 +527,6 @@ module acq_trk (
         metric[s_path] <= symbol_metric;
         lock_count[s_path] <= count_next;
         lock_new[s_path] = lock_next;
-        tau[s_path] <= tau_next;
-        dll[s_path] <= '0;
       end
 
       if (unpark) begin

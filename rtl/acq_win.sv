@@ -34,6 +34,7 @@ module acq_win (
   // scheduler
   input  logic         win_enable,
   input  logic         win_advance,
+  input  logic         win_issue,
   input  logic [1:0]   win_segment,
   input  logic [31:0]  win_chips,
   output logic         win_ready,
@@ -234,11 +235,22 @@ module acq_win (
     end
   end
 
+  logic [287:0] segment_turned;
+
   acq_quarter_turn u_turn (
     .samples (segment_samples),
     .chips   (win_chips),
-    .turned  (win_turned)
+    .turned  (segment_turned)
   );
+
+  // Registered with the scheduler's issue register, before the shift at the same edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_turned <= '0;
+    end else if (win_issue) begin
+      win_turned <= segment_turned;
+    end
+  end
 
   assign win_idle = ~(|in_flight);
 

@@ -336,7 +336,9 @@ module hopeite_acq (
 
   logic         win_enable;
   logic         win_advance;
+  logic         win_issue;
   logic [1:0]   win_segment;
+  logic [31:0]  win_chips;
   logic         win_ready;
   logic [12:0]  win_offset;
   logic [287:0] win_turned;
@@ -365,8 +367,9 @@ module hopeite_acq (
     .replay_data_valid (replay_data_valid),
     .win_enable        (win_enable),
     .win_advance       (win_advance),
+    .win_issue         (win_issue),
     .win_segment       (win_segment),
-    .win_chips         (issue_chips),
+    .win_chips         (win_chips),
     .win_ready         (win_ready),
     .win_offset        (win_offset),
     .win_turned        (win_turned),
@@ -388,7 +391,9 @@ module hopeite_acq (
     .win_idle          (win_idle),
     .win_enable        (win_enable),
     .win_advance       (win_advance),
+    .win_issue         (win_issue),
     .win_segment       (win_segment),
+    .win_chips         (win_chips),
     .trk_req_sat       (trk_req_sat),
     .trk_req_ter       (trk_req_ter),
     .trk_ack_sat       (trk_ack_sat),
