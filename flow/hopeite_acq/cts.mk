@@ -11,3 +11,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+# Repair works down the worst half of the failing endpoints
+export TNS_END_PERCENT = 50

@@ -3,5 +3,5 @@
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/release.tcl

@@ -37,6 +37,7 @@ puts $out "global route: $congested congested places"
 puts $out [format "setup WNS slow after global route %.3f ns" [sta::worst_slack -max -corner slow]]
 puts $out [format "setup TNS slow after global route %.3f ns" [sta::total_negative_slack -max -corner slow]]
 close $out
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format summary > $prefix.endpoints_grt.rpt
 
 if { [info exists ::env(IMAGE)] } {
   set ::image_resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 1200.0}]
