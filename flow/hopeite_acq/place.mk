@@ -1,5 +1,6 @@
 # Placement
-# Timing-driven global placement crashes on this kit once scan flops are in
+# Scan flops on this kit are known to work only with timing-driven global
+# placement off
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
