@@ -209,3 +209,26 @@ check-floorplan-selftest: $(RESULTS)/3_4_place_resized.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# The project's own checks: no unknown control output after reset (Icarus,
+# RTL and each netlist present), and idle power against full load on a
+# netlist (the final one once sign-off has written it)
+.PHONY: check-four-state check-idle-power
+
+check-four-state:
+	$(PYTHON) scripts/four_state.py $(FOUR_STATE_TARGETS)
+
+check-idle-power:
+	$(PYTHON) scripts/idle_power.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+
+# CI: model self-test, the sign-off command on the sources (lock, design,
+# bench, mutants), the flow through global placement with its gate checks,
+# the early sign-off of the constraints and the floorplan check
+.PHONY: ci
+
+ci:
+	$(PYTHON) tests/model_selftest.py
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff-ci
+	$(MAKE) place THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS)/3_4_place_resized.odb --out build/signoff-early
+	$(MAKE) check-floorplan check-floorplan-selftest

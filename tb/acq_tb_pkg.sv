@@ -9,6 +9,7 @@ package acq_tb_pkg;
   // engine registers
   localparam logic [11:0] R_STATUS        = 12'h100;
   localparam logic [11:0] R_SEARCH_CYCLES = 12'h118;
+  localparam logic [11:0] R_SEARCH_DONE   = 12'h11C;
   localparam logic [11:0] R_HYP0          = 12'h200;
   localparam logic [11:0] R_CAND0         = 12'h300;
   localparam logic [11:0] R_CAND_COUNT    = 12'h380;
@@ -37,6 +38,7 @@ package acq_tb_pkg;
   localparam logic [7:0] OP_LAT_SPREAD = 8'h10;
   localparam logic [7:0] OP_LAT_CLEAR  = 8'h11;
   localparam logic [7:0] OP_HOLD_IRQ   = 8'h12;
+  localparam logic [7:0] OP_DONE       = 8'h13;
   localparam logic [7:0] OP_HEADER     = 8'hAA;
 
   // special sequences
@@ -50,6 +52,8 @@ package acq_tb_pkg;
   localparam int SP_BIST             = 8;
   localparam int SP_BUSY_REFUSAL     = 9;
   localparam int SP_CLIP_ENTRIES     = 10;
+  localparam int SP_COMMIT_AT        = 11;
+  localparam int SP_READ_RACE        = 12;
 
   // expected tracking records
   localparam logic [3:0] TK_UPD    = 4'h1;

@@ -5,10 +5,10 @@ module hopeite_acq_tb;
   import acq_tb_pkg::*;
 
   localparam int OPS_MAX     = 4096;
-  localparam int SAMPLES_MAX = 16384;
+  localparam int SAMPLES_MAX = 32768;
   localparam int TRK_MAX     = 16384;
   localparam int HO_MAX      = 512;
-  localparam int CAND_MAX    = 64 * 33 + 1;
+  localparam int CAND_MAX    = 16384;
   localparam int EDGE_SLOTS  = 4096;
   localparam int APB_WAIT_MAX = 64;
   localparam realtime WATCHDOG_NS = 4.0e6;
@@ -29,8 +29,11 @@ module hopeite_acq_tb;
   end
 
   // The odd start keeps every pclk edge off the acq_clk edges.
+  localparam realtime PCLK_START = 1.001;
+  localparam realtime PCLK_FIRST_FALL = PCLK_START + 20.0;
+
   initial begin
-    #1.001;
+    #(PCLK_START);
     forever #10.0 pclk = ~pclk;
   end
 
@@ -551,14 +554,18 @@ module hopeite_acq_tb;
     check_no_wait(addr, refuse);
   endtask
 
+  // A read that races a park (either_ok) may return the expected data or be refused. The
+  // refusal then comes back through the engine, so it may take wait states.
   task automatic op_read(input logic [11:0] addr, input logic [31:0] expect_data, input logic [31:0] mask,
-                         input bit refuse);
+                         input bit refuse, input bit either_ok);
+    bit refused;
     apb_read(addr);
-    if (rd_err !== refuse)
-      fail($sformatf("read of 0x%03h: pslverr %0d, expected %0d", addr, rd_err, refuse));
-    else if (!refuse && (rd_data & mask) !== (expect_data & mask))
+    refused = refuse || (either_ok && rd_err === 1'b1);
+    if (rd_err !== refused)
+      fail($sformatf("read of 0x%03h: pslverr %0d, expected %0d", addr, rd_err, refused));
+    else if (!refused && (rd_data & mask) !== (expect_data & mask))
       fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h", addr, rd_data, expect_data, mask));
-    if (mask != 0 || refuse)
+    if (mask != 0 || refused)
       checked_reads++;
     check_no_wait(addr, refuse);
   endtask
@@ -639,6 +646,7 @@ module hopeite_acq_tb;
   endfunction
 
   int cand_match_last = 0;
+  int done_parked = 0;
 
   // figures
   function automatic string figure_name(int id);
@@ -802,6 +810,22 @@ module hopeite_acq_tb;
           bist_read(7 - bank, 40);
           bist_read(bank, 41);
         end
+        bist_exit(1'b0);
+        bist_idle(4);
+      end
+
+      // session held open for a while, for capture writes and guard reads that meet it
+      4: begin
+        bist_enter(1'b0);
+        for (int bank = 0; bank < 8; bank++)
+          for (int row = 60; row < 256; row += 131) begin
+            bist_write(bank, row, bist_pattern(bank, row, 4), '1, 1'b1);
+            bist_known[bank][row] = 1'b1;
+          end
+        bist_idle(90);
+        for (int bank = 0; bank < 8; bank++)
+          for (int row = 60; row < 256; row += 131)
+            bist_read(bank, row);
         bist_exit(1'b0);
         bist_idle(4);
       end
@@ -1024,6 +1048,114 @@ module hopeite_acq_tb;
       end
   endtask
 
+  // timed transfers
+
+  // first pclk fall at least 20 ns ahead, on which a transfer's setup phase can start
+  function automatic realtime pclk_fall_ahead();
+    return PCLK_FIRST_FALL + 20.0 * $ceil(($realtime + 20.0 - PCLK_FIRST_FALL) / 20.0);
+  endfunction
+
+  function automatic longint acq_edge_after(realtime t);
+    return cyc + longint'($floor((t - acq_rise) / acq_period)) + 1;
+  endfunction
+
+  // The APB tasks start at the next pclk fall, so this lines them up on the fall at t.
+  task automatic wait_before_fall(input realtime t);
+    #(t - 19.0 - $realtime);
+  endtask
+
+  // Writes COMMIT so that the engine loads it at a known edge L, and plans the next sample
+  // of the path for edge L + offset. The write ends at the pclk edge tp, and L is the second
+  // acq_clk edge after the first one that follows tp, through the request's synchronizer.
+  task automatic special_commit_at(input int path, input int offset, input logic [31:0] data);
+    int      seen = accepted[path];
+    realtime setup_edge;
+    longint  first_edge;
+
+    // after a transfer the next one is at least 15 edges away
+    while (accepted[path] == seen)
+      @(negedge acq_clk);
+    setup_edge = pclk_fall_ahead();
+    forever begin
+      first_edge = acq_edge_after(setup_edge + 30.0);
+      if (first_edge + 2 + offset >= longint'(accept_edge[path][(accepted[path] - 1) % EDGE_SLOTS]) + 15)
+        break;
+      setup_edge += 20.0;
+    end
+    stream_planned[path] = first_edge + 2 + offset;
+
+    wait_before_fall(setup_edge);
+    apb_write(R_COMMIT, data);
+    if (rd_err)
+      fail("timed COMMIT write refused");
+    wait_commit_done();
+  endtask
+
+  // A hypothesis read that meets the single cycle in which the gates close when an unpark
+  // was committed during the drain. BIST reads keep the ring busy, so the park waits for
+  // them, and the gates close about six edges after the last BIST read is sampled (three
+  // read stages, the registered idle flag and the park check), which the case sets as
+  // close_edges. The read is timed so that the search clock misses the edge that would
+  // take its address into the software read port. It must then be refused or return the
+  // entry, never the entry read before.
+  longint race_last = 0;
+
+  task automatic special_read_race(input logic [31:0] ctrl, input int entry_before, input int entry,
+                                   input int close_edges, input logic [31:0] expect_data);
+    realtime setup_edge;
+    longint  first_edge;
+
+    bist_enter(1'b0);
+    bist_write(0, 7, bist_pattern(0, 7, 5), '1, 1'b1);
+    bist_known[0][7] = 1'b1;
+    apb_read(R_HYP0 + 12'(4 * entry_before));
+    race_last = cyc + 1000000;
+    fork
+      begin
+        @(negedge acq_clk);
+        while (cyc + 1 <= race_last) begin
+          bist_men  = 8'hFF;
+          bist_wen  = 1'b0;
+          bist_ren  = 1'b1;
+          bist_addr = 8'd7;
+          bist_rsel = 3'd0;
+          bist_due.push_back(cyc + 1 + 4);
+          bist_value.push_back(bist_mem[0][7]);
+          @(negedge acq_clk);
+        end
+        bist_men = 8'd0;
+        bist_ren = 1'b0;
+      end
+      begin
+        apb_write(R_CTRL, ctrl | 32'h1);
+        apb_write(R_COMMIT, 32'h1);
+        wait_commit_done();
+        apb_write(R_CTRL, ctrl);
+        apb_write(R_COMMIT, 32'h1);
+        wait_commit_done();
+        apb_read(R_STATUS);
+        if (rd_err || rd_data[0] !== 1'b0)
+          fail($sformatf("STATUS 0x%08h: the engine parked while BIST reads were in flight", rd_data));
+
+        // the read request rises at the pclk edge that ends the setup phase plus 20 ns, and
+        // the engine takes it two acq_clk edges after the first edge that follows
+        setup_edge = pclk_fall_ahead();
+        first_edge = acq_edge_after(setup_edge + 30.0);
+        race_last = first_edge + 2 - close_edges;
+        wait_before_fall(setup_edge);
+        apb_read(R_HYP0 + 12'(4 * entry));
+        if (rd_err !== 1'b1 && rd_data !== expect_data)
+          fail($sformatf("HYP[%0d] read across the gate closure gave 0x%08h, expected 0x%08h or a refusal",
+                         entry, rd_data, expect_data));
+        checked_reads++;
+      end
+    join
+    bist_idle(8);
+    bist_exit(1'b0);
+    bist_idle(4);
+    op_poll(R_COMMIT_STATUS, 32'h0, 32'h5, 40);
+  endtask
+
   // case script
   logic [127:0] op;
   logic [7:0]   code;
@@ -1119,7 +1251,7 @@ module hopeite_acq_tb;
     arg_d = op[31:0];
     case (code)
       OP_WR: op_write(12'(arg_a), arg_b, arg_c[0]);
-      OP_RD: op_read(12'(arg_a), arg_b, arg_c, arg_d[0]);
+      OP_RD: op_read(12'(arg_a), arg_b, arg_c, arg_d[0], arg_d[1]);
       OP_COMMIT: op_commit(arg_b);
       OP_WAIT: wait_acq(int'(arg_a));
       OP_POLL: op_poll(12'(arg_a), arg_b, arg_c, int'(arg_d));
@@ -1207,6 +1339,29 @@ module hopeite_acq_tb;
           fail($sformatf("apb_irq not %0d within %0d pclk cycles", arg_a[0], arg_b));
       end
 
+      // SEARCH_DONE while parked: kept, then compared after commands in park, and the copy
+      // frozen in park compared with the list after exactly that many offsets.
+      OP_DONE:
+        case (int'(arg_c))
+          0: begin
+            apb_read(R_SEARCH_DONE);
+            done_parked = int'(rd_data[13:0]);
+            if (rd_err || done_parked > int'(arg_b))
+              fail($sformatf("SEARCH_DONE in park reads %0d (pslverr %0d), at most %0d expected", done_parked, rd_err, arg_b));
+          end
+          1: begin
+            apb_read(R_SEARCH_DONE);
+            if (rd_err || int'(rd_data[13:0]) != done_parked)
+              fail($sformatf("SEARCH_DONE moved from %0d to %0d while parked (pslverr %0d)",
+                             done_parked, rd_data[13:0], rd_err));
+          end
+          default: begin
+            read_cands();
+            if (!cands_match(int'(arg_a) + done_parked, 1'b1))
+              fail($sformatf("candidate copy frozen in park differs from the list after %0d offsets", done_parked));
+          end
+        endcase
+
       OP_HOLD_IRQ:
         repeat (int'(arg_b)) begin
           @(negedge pclk);
@@ -1226,6 +1381,8 @@ module hopeite_acq_tb;
           SP_BIST:             bist_session(int'(arg_b));
           SP_BUSY_REFUSAL:     special_busy_refusal(arg_b, arg_c);
           SP_CLIP_ENTRIES:     special_clip_entries(int'(arg_b), arg_c[0]);
+          SP_COMMIT_AT:        special_commit_at(int'(arg_b), int'(arg_c), arg_d);
+          SP_READ_RACE:        special_read_race(arg_b, int'(arg_c[3:0]), int'(arg_c[7:4]), int'(arg_c[15:8]), arg_d);
           default: fail($sformatf("unknown special sequence %0d", arg_a));
         endcase
 

@@ -52,10 +52,10 @@ IRQ_LOCK_CHANGE = (0x08, 0x10)
 # bench operations
 OP_END, OP_WR, OP_RD, OP_COMMIT, OP_WAIT, OP_POLL, OP_STREAM, OP_STREAM_END = range(8)
 OP_TRK_END, OP_CANDS, OP_CANDS_ANY, OP_FIG_SEARCH, OP_MARK, OP_WAIT_IRQ, OP_SPECIAL = range(8, 15)
-OP_LAT_FIG, OP_LAT_SPREAD, OP_LAT_CLEAR, OP_HOLD_IRQ = range(15, 19)
+OP_LAT_FIG, OP_LAT_SPREAD, OP_LAT_CLEAR, OP_HOLD_IRQ, OP_DONE = range(15, 20)
 OP_HEADER = 0xAA
 SP_RESET_ACQ_READ, SP_RESET_ACQ_COMMIT, SP_RESET_APB_COMMIT, SP_RESET_APB_READ = 1, 2, 3, 4
-SP_PARK_WAIT, SP_UNPARK_BEGIN, SP_UNPARK_END, SP_BIST, SP_BUSY_REFUSAL, SP_CLIP_ENTRIES = 5, 6, 7, 8, 9, 10
+SP_PARK_WAIT, SP_UNPARK_BEGIN, SP_UNPARK_END, SP_BIST, SP_BUSY_REFUSAL, SP_CLIP_ENTRIES, SP_COMMIT_AT, SP_READ_RACE = range(5, 13)
 FIGURES = {"search_offset_cycles": 0, "offset_cycles": 1, "load_start_ns": 2, "load_end_ns": 3,
            "idle_start_ns": 4, "idle_end_ns": 5}
 
@@ -141,6 +141,11 @@ def ofdm(seed, n, g, symbols, amplitude, noise, rate):
     return out
 
 
+def ring_address(sc):
+    """Ring sample address that the next captured sample takes."""
+    return (4 * sc.ring.write_pointer + len(sc.ring.packer)) % 8192
+
+
 def random_chips(seed):
     rng = random.Random(seed)
     return [(rng.choice((-1, 1)), rng.choice((-1, 1))) for _ in range(64)]
@@ -188,8 +193,9 @@ class Scenario:
         if not refuse and address in CONFIG_MASKS:
             self.regs[address] = value & CONFIG_MASKS[address]
 
-    def rd(self, address, expect, mask=ALL, refuse=False):
-        self.op(OP_RD, address, expect & ALL, mask, int(refuse))
+    def rd(self, address, expect, mask=ALL, refuse=False, either=False):
+        """either: a refusal is accepted as well, for a read that races a park."""
+        self.op(OP_RD, address, expect & ALL, mask, int(refuse) | int(either) << 1)
 
     def ctrl(self, **bits):
         value = self.regs[CTRL]
@@ -408,7 +414,7 @@ class Scenario:
         self.rd(IRQ_STATUS, self.irq, mask)
 
     def special(self, which, b=0, c=0, d=0):
-        self.op(OP_SPECIAL, which, b, c, d)
+        self.op(OP_SPECIAL, which, b & ALL, c & ALL, d & ALL)
 
     def mark(self, figure):
         self.op(OP_MARK, 0, FIGURES[figure])
@@ -558,12 +564,14 @@ def live_search():
 
 def gcor():
     sc = Scenario("gcor")
-    segments = [(0, 0, 2190, 31), (0, 2, 2330, 32), (0, 2, 2430, 35), (1, 0, 4250, 33), (3, 0, 4225, 34)]
+    # The first segment is weak, so that the CORDIC works on small sums.
+    segments = [(0, 0, 2190, 31, 6, 2), (0, 2, 2330, 32, 30, 5), (0, 2, 2430, 35, 30, 5), (1, 0, 4250, 33, 30, 5),
+                (3, 0, 4225, 34, 30, 5)]
     values = []
-    for n_code, g_code, count, seed in segments:
+    for n_code, g_code, count, seed, amplitude, noise in segments:
         n, g = hm.gcor_lengths(n_code, g_code)
         symbols = count // (n + g) + 1
-        values += ofdm(seed, n, g, symbols, 30, 5, 0.0002 * (seed - 29))[:count]
+        values += ofdm(seed, n, g, symbols, amplitude, noise, 0.0002 * (seed - 29))[:count]
     sc.source(TER, ListSource(values))
     sc.ctrl(park=0, ter_en=1, capture=1, ring_src=1, gcor_en=1)
     sc.wr(GCOR_CFG, 0)
@@ -619,12 +627,24 @@ def gcor():
     sc.wr(GCOR_CFG, 1)
     replay(sc, 100, 300, 0)
     sc.commit(load=True, start=True)
-    sc.stream_samples(ter=4250)
+    sc.chunk(ter=4250)
     sc.search_wait()
+    sc.cands()
+
+    # Short replay searches started once all three guard taps are read, so that guard reads
+    # and capture writes meet the window's fill. The ring is not full, so B stays put and the
+    # result does not depend on the sample at which the start acts.
+    sc.wait(28000)
+    for attempt in range(8):
+        replay(sc, 40 + 50 * attempt, 3, 0)
+        sc.commit(load=True, start=True)
+        sc.search_wait()
+        sc.cands()
+        sc.wait(5 + 7 * attempt)
+    sc.chunk_end()
     sc.gcor_check()
     sc.ring_check()
     sc.irq_check(IRQ_GCOR_BLOCK | IRQ_SEARCH_DONE)
-    sc.cands()
 
     # N 4096 (code 3): valid from the sample after N+G, and the ring fills and wraps
     sc.wr(GCOR_CFG, 3)
@@ -633,6 +653,39 @@ def gcor():
     sc.gcor_check()
     sc.stream_samples(ter=1)
     sc.gcor_check()
+    sc.ring_check()
+
+    # A clear drops the guard reads in flight. The history after it first reads x(n-G-N) from
+    # the word, 8192 samples on, that the last history read for that tap, so a dropped word
+    # kept under that tap's old address would be used in its place. The correlator is off
+    # while the ring catches up, then runs with G = N/4 so that only x(n-N) is read.
+    last_word = (ring_address(sc) - 1 - 4096 - 128) // 4 % 2048
+    sc.ctrl(gcor_en=0)
+    sc.commit(load=True)
+    sc.source(TER, ListSource(ofdm(36, 1024, 256, 4, 30, 5, 0.0014)))
+    sc.stream_samples(ter=(4 * last_word - 1100 - ring_address(sc)) % 8192)
+    sc.wr(GCOR_CFG, 3 << 2)
+    sc.ctrl(gcor_en=1)
+    sc.commit(load=True)
+    sc.stream_samples(ter=1099)
+    assert ring_address(sc) == (4 * last_word - 1) % 8192
+
+    # G to N/32, loaded four edges after the sample that reads a new x(n-N) word
+    sc.wr(GCOR_CFG, 0)
+    sc.chunk(ter=2, lenient=True)
+    sc.special(SP_COMMIT_AT, TER, -4, commit_word(load=True))
+    sc.chunk_end()
+    sc.apply_commit(load=True)
+    sc.source(TER, ListSource(ofdm(37, 1024, 32, 3, 30, 5, 0.0006)))
+    sc.stream_samples(ter=2120)
+    sc.gcor_check()
+    sc.ring_check()
+
+    # BIST while capture and the guard correlator run: capture writes lost, W and V advance
+    sc.chunk(ter=150)
+    sc.wait(600)
+    sc.special(SP_BIST, 4)
+    sc.chunk_end()
     sc.ring_check()
     return sc
 
@@ -727,6 +780,18 @@ def bist():
     sc.search_wait()
     sc.cands()
     sc.hyp_search()
+
+    # Park and unpark committed while BIST reads hold the drain, with a hypothesis read
+    # across the one cycle in which the gates close. The closing edge is tried at the
+    # expected place and one edge to either side.
+    entries = sc.search_run().entries
+    for before, entry, close_edges in ((3, 8, 6), (8, 3, 5), (5, 10, 7)):
+        assert entries[before] != entries[entry]
+        sc.special(SP_READ_RACE, sc.regs[CTRL], before | entry << 4 | close_edges << 8, hm.hyp_register(entries[entry]))
+        for park in (1, 0):
+            sc.regs[CTRL] = sc.regs[CTRL] & ~1 | park
+            sc.apply_commit(load=True)
+    sc.status()
     return sc
 
 
@@ -903,6 +968,37 @@ def clip_case():
     sc.trk_end()
     for path in (SAT, TER):
         sc.state(path)
+
+    # Tracking is turned off for the samples that would end a symbol, so that the early-late
+    # integrator runs on to 127 and -128. The loaded tau is one chip off, late on one path and
+    # early on the other, and both paths end their symbols on the same chunk.
+    chips = random_chips(85)
+    tau_sat = 20
+    tau_ter = (tau_sat - len(sc.stream[SAT]) + len(sc.stream[TER])) % 64
+    sc.source(SAT, Source(86, chips, (tau_sat - 1 - len(sc.stream[SAT])) % 64, 0.0, 50, 3, 0.2))
+    sc.source(TER, Source(87, chips, (tau_ter + 1 - len(sc.stream[TER])) % 64, 0.0, 50, 3, 0.4))
+    sc.uw(chips)
+    sc.gain(4, 2, 255)
+    sc.trk(SAT, tau_sat, 0)
+    sc.trk(TER, tau_ter, 0)
+    sc.ctrl(trk_sat_en=1, trk_ter_en=1)
+    sc.commit(load=True, loads=(SAT, TER))
+    for _ in range(3):
+        ahead = (tau_sat - len(sc.stream[SAT])) % 64
+        if ahead:
+            sc.stream_samples(sat=ahead, ter=ahead, ter_delay=3)
+        sc.ctrl(trk_sat_en=0, trk_ter_en=0)
+        sc.commit(load=True)
+        sc.stream_samples(sat=1, ter=1, ter_delay=3)
+        sc.ctrl(trk_sat_en=1, trk_ter_en=1)
+        sc.commit(load=True)
+    sc.stream_samples(sat=10, ter=10, ter_delay=3)
+    for path in (SAT, TER):
+        sc.state(path)
+    sc.stream_samples(sat=60, ter=60, ter_delay=3)
+    sc.trk_end()
+    for path in (SAT, TER):
+        sc.state(path)
     return sc
 
 
@@ -918,13 +1014,15 @@ def park():
     for path in (SAT, TER):
         sc.trk(path, sc.sources[path].tau(len(sc.stream[path])), sc.sources[path].freq())
     sc.ctrl(capture=0, trk_sat_en=1, trk_ter_en=1)
-    replay(sc, 0, 230, 0)
+    count = 230
+    replay(sc, 0, count, 0)
     sc.commit(load=True, loads=(SAT, TER))
 
     # park and unpark at varied points while both streams and the search run
     sc.chunk(sat=520, ter=520, ter_delay=6, lenient=True)
     sc.wait(40)
     sc.commit(start=True)
+    prefixes = prefix_lists(sc, sc.search_run().results, count)
     for attempt in range(12):
         sc.wait(61 + 23 * attempt)
         sc.ctrl(park=1)
@@ -934,22 +1032,57 @@ def park():
         sc.rd(HYP0 + 4 * (attempt % 16), 0, 0, refuse=True)
         sc.rd(CAND0 + 8 * attempt, 0, 0, refuse=True)
         sc.rd(CAND_COUNT, 0, 0, refuse=True)
-        sc.rd(SEARCH_DONE, 0, 0)
         sc.rd(COUNT[SAT], 0, 0)
+
+        # Each freeze opens the search clock for one edge. The search has stopped at an
+        # offset boundary, so twelve edges must finish no further offset.
+        sc.op(OP_DONE, 0, count, 0)
+        for _ in range(12):
+            sc.op(OP_COMMIT, 0, commit_word(freeze=True))
+        sc.op(OP_DONE, 0, 0, 1)
         sc.wait(60)
         sc.special(SP_UNPARK_BEGIN)
         sc.ctrl(park=0)
         sc.op(OP_COMMIT, 0, commit_word(load=True))
         sc.special(SP_UNPARK_END)
+        sc.op(OP_DONE, prefixes, 0, 2)
     sc.chunk_end()
-    sc.trk_end()
     sc.search_wait()
-    sc.rd(SEARCH_DONE, 230, 0x3FFF)
+
+    # Parks with no search, one stream at a time, each loaded a set number of edges before
+    # the edge that accepts a sample. Two edges is the last at which ready is still high, and
+    # that sample must be tracked before the gates close.
+    for path in (SAT, TER):
+        sc.chunk(sat=60 if path == SAT else 0, ter=60 if path == TER else 0, lenient=True)
+        for offset in range(5):
+            sc.wait(30)
+            sc.ctrl(park=1)
+            sc.special(SP_COMMIT_AT, path, offset, commit_word(load=True))
+            sc.special(SP_PARK_WAIT, 40)
+            sc.wait(20)
+            sc.special(SP_UNPARK_BEGIN)
+            sc.ctrl(park=0)
+            sc.op(OP_COMMIT, 0, commit_word(load=True))
+            sc.special(SP_UNPARK_END)
+        sc.chunk_end()
+    sc.trk_end()
+    sc.rd(SEARCH_DONE, count, 0x3FFF)
     sc.cands()
     sc.hyp_search()
     for path in (SAT, TER):
         sc.state(path)
     return sc
+
+
+def prefix_lists(sc, results, count):
+    """Writes the candidate list after each number of finished offsets, 0 to count. Returns the index of the first."""
+    working = hm.CandidateList(sc.cfg[PEAK_THR])
+    first = sc.add_list([])
+    for done in range(1, count + 1):
+        for result in results[12 * (done - 1):12 * done]:
+            working.offer(result.energy, result.offset, result.hyp)
+        sc.add_list(working.freeze())
+    return first
 
 
 def regs():
@@ -1006,7 +1139,16 @@ def regs():
     sc.op(OP_WAIT_IRQ, 0, 12)
     sc.irq_check(IRQ_FREEZE_DONE)
 
-    # an empty search ends at once
+    # commands without the load bit keep the configuration copy
+    sc.ctrl(park=1, sat_en=1, ho_auto=1)
+    sc.wr(SEARCH_COUNT, 40)
+    sc.wr(LOCK_THR, 0x1234)
+    sc.commit(irq_clear=IRQ_HANDOVER)
+    sc.status()
+    sc.rd(COMMIT_STATUS, 0)
+    sc.ctrl(park=0, sat_en=0, ho_auto=0)
+
+    # an empty search ends at once, although SEARCH_COUNT has been written since the last load
     sc.commit(start=True)
     sc.op(OP_WAIT_IRQ, 1, 40)
     sc.search_wait()
@@ -1025,6 +1167,11 @@ def regs():
     sc.commit(load=True)
     sc.stream_samples(sat=360)
     sc.ctrl(capture=0)
+
+    # capture stays on through a commit without the load bit
+    sc.commit(irq_clear=IRQ_HANDOVER)
+    sc.stream_samples(sat=8)
+    sc.ring_check()
 
     # a threshold that lets at most one result per offset enter
     probe = hm.search_replay(sc.ring, sc.ring.base, 0, 290, tuple(sc.regs[a] for a in UW),
@@ -1077,6 +1224,15 @@ def regs():
     sc.rd(SEARCH_DONE, 120, 0x3FFF)
     sc.cands()
     sc.hyp_search()
+
+    # A hypothesis read right behind a park commit reaches the engine before software can
+    # see the park, so it returns the entry or is refused.
+    sc.ctrl(park=1)
+    sc.op(OP_WR, COMMIT, commit_word(load=True), 0)
+    sc.rd(HYP0 + 4 * 5, hm.hyp_register(sc.search_run().entries[5]), either=True)
+    sc.poll(COMMIT_STATUS, 0x4, 0x5)
+    sc.apply_commit(load=True)
+    sc.status()
     return sc
 
 
