@@ -74,7 +74,7 @@ $(KEYS)/synth.key: FORCE
 
 $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
 	@$(KEY) $@ $< $(SDC) $(SDC_PARTS) $(LIB)/outline.tcl $(BLOCK)/floorplan.mk \
-	  $(BLOCK)/plan.tcl $(BLOCK)/rows.tcl $(BLOCK)/netlist.tcl $(BLOCK)/scan.tcl $(BLOCK)/floorplan.tcl \
+	  $(BLOCK)/plan.tcl $(BLOCK)/channels.tcl $(BLOCK)/rows.tcl $(BLOCK)/netlist.tcl $(BLOCK)/scan.tcl $(BLOCK)/floorplan.tcl \
 	  $(BLOCK)/pins.tcl $(BLOCK)/pdn.tcl $(BLOCK)/tracks.tcl $(BLOCK)/layers.tcl \
 	  frozen-outline $(wildcard $(FROZEN_OUTLINE))
 

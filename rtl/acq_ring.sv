@@ -254,14 +254,30 @@ module acq_ring (
   logic [63:0] selected_data;
   assign bist_read = (|bank_bist_men) & bist_ren_q;
 
+  // Bank select by channel. Each capture register is gated by its select
+  // and ORed with the banks whose pins face the same channel, so that one
+  // 64-bit bus leaves each channel instead of one per bank. In the middle
+  // channel the east column's pair is combined first. The kept wires stop
+  // synthesis from regrouping the OR across channels.
+  logic [7:0]  sel_hot;
+  logic [63:0] gated_data [8];
+  assign sel_hot = 8'b1 << sel_p2;
+
   always_comb begin
-    selected_data = capture_data[63:0];
-    for (int b = 1; b < 8; b++) begin
-      if (sel_p2 == 3'(b)) begin
-        selected_data = capture_data[64*b +: 64];
-      end
+    for (int b = 0; b < 8; b++) begin
+      gated_data[b] = capture_data[64*b +: 64] & {64{sel_hot[b]}};
     end
   end
+
+  (* keep *) logic [63:0] south_data;
+  (* keep *) logic [63:0] middle_east_data;
+  (* keep *) logic [63:0] middle_data;
+  (* keep *) logic [63:0] north_data;
+  assign south_data = gated_data[0] | gated_data[1];
+  assign middle_east_data = gated_data[3] | gated_data[5];
+  assign middle_data = gated_data[2] | gated_data[4] | middle_east_data;
+  assign north_data = gated_data[6] | gated_data[7];
+  assign selected_data = south_data | middle_data | north_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -7,6 +7,7 @@ export CELL_AREA_GROWTH = 1.15
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/netlist.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(BLOCK_DIR)/channels.tcl
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export TAPCELL_TCL = $(BLOCK_DIR)/rows.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl

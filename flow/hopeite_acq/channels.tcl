@@ -1,0 +1,85 @@
+# Channel buffers for the shared SRAM inputs
+#
+# No vertical layer is free over an SRAM row, so a net whose SRAM pins
+# face two channels has to run round the rows. The address, write data
+# and BIST buses therefore get one buffer per channel at its west mouth,
+# and only the short trunk between the mouths runs north-south, in the
+# strip. The buffers are fixed, but not dont_touch, because the
+# resizer must still be able to buffer the nets behind them.
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set llx [expr {[$core_box xMin] / double($dbu)}]
+set lly [expr {[$core_box yMin] / double($dbu)}]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $plan::sram_master } {
+    lappend banks [list [$inst getName] $inst]
+  }
+}
+set banks [lsort -dictionary -index 0 $banks]
+set height [expr {[[[lindex $banks 0 1] getMaster] getHeight] / double($dbu)}]
+proc bank_y {banks index dbu} {
+  return [expr {[[[lindex $banks $index 1] getBBox] yMin] / double($dbu)}]
+}
+
+# Mouths: west of the SRAM block, in the middle of each channel
+set buffer_master sg13g2_buf_4
+set mouth_x [expr {[[[lindex $banks 0 1] getBBox] xMin] / double($dbu) - $plan::halo - 30.0}]
+set mouth_y [list \
+  [expr {($lly + [bank_y $banks 0 $dbu]) / 2.0}] \
+  [expr {([bank_y $banks 2 $dbu] + $height + [bank_y $banks 4 $dbu]) / 2.0}] \
+  [expr {[bank_y $banks 6 $dbu] + $height + $plan::row4_band / 2.0}]]
+
+# Channel of each bank, from its row
+set bank_channel [dict create]
+set index 0
+foreach bank $banks {
+  dict set bank_channel [lindex $bank 0] [lindex {0 1 1 2} [expr {$index / 2}]]
+  incr index
+}
+
+# Nets into SRAM inputs, grouped by the channel of each load
+set net_groups [dict create]
+foreach bank $banks {
+  set name [lindex $bank 0]
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    dict set net_groups [get_full_name $net] net $net
+    dict lappend net_groups [get_full_name $net] [dict get $bank_channel $name] $pin
+  }
+}
+
+set inserted [dict create 0 0 1 0 2 0]
+dict for {net_name entry} $net_groups {
+  set sta_net [dict get $entry net]
+  set groups [dict remove $entry net]
+  if { [dict size $groups] < 2 } {
+    continue
+  }
+  dict for {channel pins} $groups {
+    set count [dict get $inserted $channel]
+    set x [plan::snap_down [expr {$mouth_x - 10.0 * ($count / 16)}] $llx $plan::site]
+    set y [plan::snap_down [expr {[lindex $mouth_y $channel] + $plan::row * (($count % 16) - 8)}] $lly $plan::row]
+    set suffix "ch${channel}_$count"
+    set buffer [insert_buffer -buffer_cell $buffer_master -net $sta_net -load_pins $pins \
+      -location [list $x $y] -buffer_name channel_buf_$suffix -net_name channel_net_$suffix]
+    set inst [sta::sta_to_db_inst $buffer]
+    set dbu_y [expr {round($y * $dbu)}]
+    foreach row [$block getRows] {
+      if { [[$row getBBox] yMin] == $dbu_y } {
+        $inst setOrient [$row getOrient]
+      }
+    }
+    $inst setLocation [expr {round($x * $dbu)}] $dbu_y
+    $inst setPlacementStatus FIRM
+    dict incr inserted $channel
+  }
+}
+utl::info FLW 924 "Channel buffers: south [dict get $inserted 0], middle [dict get $inserted 1], north [dict get $inserted 2]"
