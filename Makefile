@@ -213,10 +213,38 @@ clean:
 # The project's own checks: no unknown control output after reset (Icarus,
 # RTL and each netlist present), and idle power against full load on a
 # netlist (the final one once sign-off has written it)
-.PHONY: check-four-state check-idle-power
+.PHONY: check-four-state check-four-state-selftest check-idle-power
 
 check-four-state:
 	$(PYTHON) scripts/four_state.py $(FOUR_STATE_TARGETS)
+
+# The same check must fail on an RTL copy and on a netlist copy in which
+# ho_valid has lost its reset
+FOUR_STATE_SELFTEST := $(BUILD)/four_state_selftest
+
+check-four-state-selftest:
+	@test -f $(RESULTS)/1_2_yosys.v || { echo "no synthesized netlist at $(RESULTS)/1_2_yosys.v"; exit 1; }
+	rm -rf $(FOUR_STATE_SELFTEST)
+	mkdir -p $(FOUR_STATE_SELFTEST)
+	cp -r rtl $(FOUR_STATE_SELFTEST)/rtl
+	sed -i "/^ *ho_valid <= 1'b0;/d" $(FOUR_STATE_SELFTEST)/rtl/acq_trk.sv
+	perl -0pe 's/(\.Q\(ho_valid\),\s*\.RESET_B\()rst_n\)/$${1}1\x27b1)/' $(RESULTS)/1_2_yosys.v \
+	  > $(FOUR_STATE_SELFTEST)/ho_valid_no_reset.v
+	@status=0; \
+	for case in rtl:$(FOUR_STATE_SELFTEST)/rtl/acq_trk.sv netlist:$(FOUR_STATE_SELFTEST)/ho_valid_no_reset.v; do \
+	  file=$${case#*:}; \
+	  if [ $${case%%:*} = rtl ]; then original=rtl/acq_trk.sv; target=rtl; else original=$(RESULTS)/1_2_yosys.v; target=$$file; fi; \
+	  log=$(FOUR_STATE_SELFTEST)/$${case%%:*}.log; \
+	  if cmp -s $$original $$file; then echo "no reset removed in $$file"; status=1; continue; fi; \
+	  if $(PYTHON) scripts/four_state.py --rtl-root $(FOUR_STATE_SELFTEST) --out $(FOUR_STATE_SELFTEST)/out $$target > $$log 2>&1; then \
+	    echo "four_state passed the $${case%%:*} copy without the ho_valid reset, which it must fail"; status=1; \
+	  elif grep -q "^  four_state unknown control ho_valid" $$log; then \
+	    echo "four_state fails the $${case%%:*} copy without the ho_valid reset as it must:"; grep "FAIL" $$log; \
+	  else \
+	    echo "four_state failed the $${case%%:*} copy, but not on ho_valid:"; cat $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 check-idle-power:
 	$(PYTHON) scripts/idle_power.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF))

@@ -17,8 +17,7 @@ SYNTH_NETLIST = ROOT / "build" / "hopeite_acq" / "results" / "1_2_yosys.v"
 FINAL_NETLIST = ROOT / "build" / "signoff" / "hopeite_acq" / "layout" / "final.v"
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Flop and latch outputs get this delay in the netlist runs (ns, the cell
-# file's time unit). See cell_models().
+# Flop and latch output delay in the cell models (ns, their time unit)
 Q_DELAY_NS = 0.1
 
 
@@ -161,7 +160,7 @@ def check(label, sources, args, out_dir):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("targets", nargs="*",
-                        help="rtl, synth, final or a netlist path (default: rtl, and each netlist that exists)")
+                        help="rtl, synth, final or a netlist path (default: rtl synth final)")
     parser.add_argument("--rtl-root", default=str(ROOT),
                         help="folder that design.json's RTL paths are read from")
     parser.add_argument("--out", default=str(ROOT / "build" / "own" / "four_state"))
@@ -188,35 +187,32 @@ def main():
         print(f"four_state: FAIL, RTL files missing: {' '.join(missing)}")
         return 1
 
-    targets = args.targets
-    if not targets:
-        targets = ["rtl"]
-        for name, path in (("synth", SYNTH_NETLIST), ("final", FINAL_NETLIST)):
-            if path.exists():
-                targets.append(name)
-            else:
-                print(f"four_state {name}: not run, there is no netlist at {path.relative_to(ROOT)}")
+    # A netlist that is not there yet fails, so the check never passes on
+    # the RTL alone.
+    targets = args.targets or ["rtl", "synth", "final"]
 
-    sram = [kit["sram"], kit["sram_core"]]
+    # The RTL takes the same copy for its clock gates, because with the
+    # kit's own models Icarus 13 holds every gated clock low.
+    try:
+        cells = cell_models(kit["cells"], out_dir / "cells")
+    except (RuntimeError, AttributeError) as problem:
+        print(f"four_state: FAIL, cell models: {problem}")
+        return 1
+    models = [cells, kit["udp"], kit["sram"], kit["sram_core"]]
+
     passed = True
     for target in targets:
         if target == "rtl":
             label = "rtl"
-            sources = rtl_files + [kit["cells"], kit["udp"]] + sram
+            sources = rtl_files + models
         else:
             netlist = {"synth": SYNTH_NETLIST, "final": FINAL_NETLIST}.get(target, Path(target))
             label = target if target in ("synth", "final") else netlist.stem
             if not netlist.exists():
-                print(f"four_state {label}: FAIL, there is no netlist at {netlist}")
+                print(f"four_state {label}: FAIL, no netlist at {os.path.relpath(netlist)}")
                 passed = False
                 continue
-            try:
-                cells = cell_models(kit["cells"], out_dir / "cells")
-            except (RuntimeError, AttributeError) as problem:
-                print(f"four_state {label}: FAIL, cell models: {problem}")
-                passed = False
-                continue
-            sources = [netlist.resolve(), cells, kit["udp"]] + sram
+            sources = [netlist.resolve()] + models
         passed = check(label, sources, args, out_dir) and passed
 
     print("FOUR_STATE PASS" if passed else "FOUR_STATE FAIL")

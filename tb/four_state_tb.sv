@@ -163,7 +163,10 @@ module four_state_tb;
         apb_armed = 1'b1;
     end
 
-  // unknown-value check, with the first unknown of each port reported
+  // Control outputs are every output except the value buses that are read
+  // only with their own strobe (ho_seq, trk_*_timing, _freq, _phase and
+  // _metric, apb_prdata, bist_dout). The buses are checked and counted too,
+  // but an unknown on them does not fail the run.
   localparam int PORTS = 26;
   longint control_checks = 0;
   longint data_checks = 0;
@@ -291,16 +294,14 @@ module four_state_tb;
     apb_pwdata = wdata;
     @(negedge pclk);
     apb_penable = 1'b1;
-    forever begin
-      @(posedge pclk);
-      if (apb_pready === 1'b1)
-        break;
+    @(posedge pclk);
+    while (apb_pready !== 1'b1 && waits <= APB_WAIT_LIMIT) begin
       waits++;
-      if (waits > APB_WAIT_LIMIT) begin
-        $display("four_state error: no apb_pready for address 0x%03h", addr);
-        errors++;
-        break;
-      end
+      @(posedge pclk);
+    end
+    if (apb_pready !== 1'b1) begin
+      $display("four_state error: no apb_pready for address 0x%03h", addr);
+      errors++;
     end
     rdata = apb_prdata;
     slverr = apb_pslverr;
@@ -332,13 +333,16 @@ module four_state_tb;
   // Polls COMMIT_STATUS until the masked bits read as the value wanted.
   task automatic poll_commit_status(input logic [31:0] mask, input logic [31:0] value, input string what);
     logic [31:0] data;
-    for (int k = 0; k < POLL_LIMIT; k++) begin
+    int polls = 0;
+    apb_read(12'h054, data);
+    while ((data & mask) !== value && polls < POLL_LIMIT) begin
+      polls++;
       apb_read(12'h054, data);
-      if ((data & mask) === value)
-        return;
     end
-    $display("four_state error: %s not seen in COMMIT_STATUS (last 0x%08h)", what, data);
-    errors++;
+    if ((data & mask) !== value) begin
+      $display("four_state error: %s not seen in COMMIT_STATUS (last 0x%08h)", what, data);
+      errors++;
+    end
   endtask
 
   // sequence
