@@ -213,7 +213,7 @@ clean:
 # The project's own checks: no unknown control output after reset (Icarus,
 # RTL and each netlist present), and idle power against full load on a
 # netlist (the final one once sign-off has written it)
-.PHONY: check-four-state check-four-state-selftest check-idle-power
+.PHONY: check-four-state check-four-state-selftest check-idle-power check-idle-power-selftest
 
 check-four-state:
 	$(PYTHON) scripts/four_state.py $(FOUR_STATE_TARGETS)
@@ -246,8 +246,41 @@ check-four-state-selftest:
 	done; \
 	exit $$status
 
+IDLE_POWER_OUT := build/own/idle_power
+
 check-idle-power:
-	$(PYTHON) scripts/idle_power.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+	$(PYTHON) scripts/idle_power.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(IDLE_POWER_OUT)
+
+# The power check must fail without the idle window, without a window's
+# VCD, and without a power report. It reuses the dumps of the last
+# check-idle-power run on the synthesized netlist, so no case simulates.
+IDLE_POWER_SELFTEST := $(BUILD)/idle_power_selftest
+
+check-idle-power-selftest:
+	@test -f $(IDLE_POWER_OUT)/idle.vcd || { echo "no dumps in $(IDLE_POWER_OUT): run make check-idle-power POWER_NETLIST=$(RESULTS)/1_2_yosys.v first"; exit 1; }
+	rm -rf $(IDLE_POWER_SELFTEST)
+	for case in no_window no_vcd no_power; do \
+	  mkdir -p $(IDLE_POWER_SELFTEST)/$$case; \
+	  cp $(IDLE_POWER_OUT)/workload.log $(IDLE_POWER_SELFTEST)/$$case/; \
+	  ln -s $(abspath $(IDLE_POWER_OUT))/load.vcd $(abspath $(IDLE_POWER_OUT))/idle.vcd $(IDLE_POWER_SELFTEST)/$$case/; \
+	done
+	sed -i '/^FIGURE idle_start_ns /d' $(IDLE_POWER_SELFTEST)/no_window/workload.log
+	rm $(IDLE_POWER_SELFTEST)/no_vcd/load.vcd
+	sed 's/^module hopeite_acq(/module hopeite_acq_renamed(/' $(RESULTS)/1_2_yosys.v > $(IDLE_POWER_SELFTEST)/no_top.v
+	@status=0; \
+	for case in no_window:"printed no idle_start_ns" no_vcd:"no VCD for the load window" no_power:"no power report for the load window"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; netlist=$(RESULTS)/1_2_yosys.v; \
+	  [ $$name = no_power ] && netlist=$(IDLE_POWER_SELFTEST)/no_top.v; \
+	  log=$(IDLE_POWER_SELFTEST)/$$name.log; \
+	  if $(PYTHON) scripts/idle_power.py $$netlist --reuse-dumps --out $(IDLE_POWER_SELFTEST)/$$name > $$log 2>&1; then \
+	    echo "idle_power passed $$name, which it must fail"; status=1; \
+	  elif grep -q "FAIL.*$$expected" $$log; then \
+	    echo "idle_power fails $$name as it must:"; grep "FAIL" $$log; \
+	  else \
+	    echo "idle_power failed $$name for another reason:"; cat $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # CI: model self-test, the sign-off command on the sources (lock, design,
 # bench, mutants), the flow through global placement with its gate checks,

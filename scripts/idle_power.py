@@ -12,7 +12,6 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-SYNTH_NETLIST = ROOT / "build" / "hopeite_acq" / "results" / "1_2_yosys.v"
 SIGNOFF_OUT = ROOT / "build" / "signoff" / "hopeite_acq"
 FINAL_NETLIST = SIGNOFF_OUT / "layout" / "final.v"
 BENCH_FILES = [ROOT / "tb" / "acq_tb_pkg.sv", ROOT / "tb" / "hopeite_acq_tb.sv"]
@@ -214,6 +213,7 @@ module idle_power_dump;
   string   file;
   realtime start_ns;
   realtime end_ns;
+  bit      dumping = 1'b0;
 
   initial begin
     if ($value$plusargs("dump_file=%s", file)) begin
@@ -222,12 +222,18 @@ module idle_power_dump;
       #(start_ns);
       $dumpfile(file);
       $dumpvars(0, bench.dut);
+      dumping = 1'b1;
       #(end_ns - start_ns);
-      $dumpflush;
-      $display("idle_power dumped %0.1f to %0.1f ns", start_ns, $realtime);
       $finish;
     end
   end
+
+  // The bench may finish first, at the end of the idle window.
+  final
+    if (dumping) begin
+      $dumpflush;
+      $display("idle_power dumped %0.1f to %0.1f ns", start_ns, $realtime);
+    end
 
 endmodule
 """
@@ -264,8 +270,9 @@ def build_bench(netlist, kit, out_dir, args):
     command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                "-DFUNCTIONAL", "-fno-gate", "--top-module", "idle_power_dump", "--Mdir", out_dir / "obj",
-               "-o", "bench", "-j", str(args.threads), "--output-split-cfuncs", "1000",
-               "-CFLAGS", "-O1", "-I" + str(ROOT / "tb")] + sources
+               "-o", "bench", "-j", str(args.threads), "--output-split-cfuncs", "1000", "--output-split-ctrace", "1000",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+               "-I" + str(ROOT / "tb")] + sources
 
     # The build takes minutes, so it is kept while its inputs are unchanged.
     key = hashlib.sha256(" ".join(map(str, command)).encode())
@@ -276,8 +283,7 @@ def build_bench(netlist, kit, out_dir, args):
     if binary.exists() and stamp.exists() and stamp.read_text() == key.hexdigest():
         print(f"idle_power: bench build unchanged ({count} cell models)")
         return binary, 0.0
-    if stamp.exists():
-        stamp.unlink()
+    shutil.rmtree(out_dir / "obj", ignore_errors=True)
     seconds = run(command, out_dir / "build.log", args.timeout)
     if not binary.exists():
         raise CheckError(f"verilator left no binary; see {os.path.relpath(out_dir / 'build.log')}")
@@ -306,40 +312,112 @@ def workload_windows(log):
     return windows
 
 
-def vcd_scope_and_close(vcd, end_ns):
-    """Find the scope of the design in the VCD, and end the file at the window's end."""
+def design_vcd(raw, vcd, end_ns):
+    """Copy the design's part of the dump, with the design as the top scope.
+
+    Verilator dumps the bench too, and OpenSTA takes the identifier after a
+    real value for a time stamp when it begins with '#', so only the netlist's
+    nets are kept. The copy ends at the window's end, which the simulator
+    leaves out when nothing changes then.
+    """
     scope = []
-    dut_scope = None
+    depth = None
+    kept = set()
     unit_ps = None
+    first_time = None
     last_time = None
     changes = 0
-    with open(vcd, "rb") as handle:
-        for raw in handle:
-            line = raw.strip()
-            if line.startswith(b"#"):
-                last_time = int(line[1:])
-            elif dut_scope is None and line.startswith(b"$scope"):
-                scope.append(line.split()[2].decode())
-                if scope[-1] == "dut":
-                    dut_scope = "/".join(scope)
-            elif dut_scope is None and line.startswith(b"$upscope"):
-                scope.pop()
-            elif unit_ps is None and line.startswith(b"$timescale"):
-                if b"$end" not in line:
-                    line += b" " + handle.readline().strip()
-                found = re.search(rb"(\d+)\s*(ps|ns|fs)", line)
+    with open(raw, "rb") as source, open(vcd, "wb") as copy:
+        for line in source:
+            if line.startswith(b"$enddefinitions"):
+                copy.write(line)
+                break
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == b"$timescale":
+                while b"$end" not in words:
+                    words += source.readline().split()
+                found = re.fullmatch(rb"(\d+)(fs|ps|ns)", b"".join(words[1:-1]))
                 if not found:
-                    raise CheckError(f"{os.path.relpath(vcd)}: unknown time scale {line.decode()}")
+                    raise CheckError(f"{os.path.relpath(raw)}: unknown time scale")
                 unit_ps = int(found.group(1)) * {b"fs": 1e-3, b"ps": 1.0, b"ns": 1e3}[found.group(2)]
-            elif line[:1] in b"01xzXZbr":
+                copy.write(b"$timescale " + b"".join(words[1:-1]) + b" $end\n")
+            elif words[0] == b"$scope":
+                scope.append(words[2])
+                if depth is None and words[2] == b"dut":
+                    depth = len(scope)
+                if depth is not None and 0 < depth <= len(scope):
+                    copy.write(line)
+            elif words[0] == b"$upscope":
+                if depth is not None and 0 < depth <= len(scope):
+                    copy.write(line)
+                if depth == len(scope):
+                    depth = -1
+                scope.pop()
+            elif words[0] == b"$var" and depth is not None and 0 < depth <= len(scope):
+                if words[1] != b"real":
+                    kept.add(words[3])
+                    copy.write(line)
+        for line in source:
+            if line[:1] == b"#":
+                last_time = int(line[1:])
+                if first_time is None:
+                    first_time = last_time
+                copy.write(line)
+            elif line[:1] in b"bBrR":
+                if line.split()[-1] in kept and line[:1] in b"bB":
+                    copy.write(line)
+                    changes += last_time != first_time
+            elif line[:1] in b"01xzXZ":
+                if line[1:].strip() in kept:
+                    copy.write(line)
+                    changes += last_time != first_time
+        if depth is None or not kept or unit_ps is None or last_time is None:
+            raise CheckError(f"{os.path.relpath(raw)} has no dut scope, time scale or time")
+        end_ticks = int(round(end_ns * 1000.0 / unit_ps))
+        if last_time < end_ticks:
+            copy.write(f"#{end_ticks}\n".encode())
+    return changes
+
+
+def count_changes(vcd):
+    """Value changes after the first time stamp, as design_vcd counts them."""
+    changes = 0
+    stamps = 0
+    with open(vcd, "rb") as source:
+        for line in source:
+            if line.startswith(b"$enddefinitions"):
+                break
+        for line in source:
+            if line[:1] == b"#":
+                stamps += 1
+            elif stamps > 1 and line[:1] in b"01xzXZbB":
                 changes += 1
-    if dut_scope is None or unit_ps is None or last_time is None:
-        raise CheckError(f"{os.path.relpath(vcd)} has no dut scope, time scale or time")
-    end_ticks = int(round(end_ns * 1000.0 / unit_ps))
-    if last_time < end_ticks:
-        with open(vcd, "a") as handle:
-            handle.write(f"#{end_ticks}\n")
-    return dut_scope, changes
+    if stamps == 0:
+        raise CheckError(f"{os.path.relpath(vcd)} has no time stamp")
+    return changes
+
+
+def dump_window(binary, window, start, end, out_dir, args):
+    raw = out_dir / f"{window}.full.vcd"
+    vcd = out_dir / f"{window}.vcd"
+    for path in (raw, vcd):
+        if path.exists():
+            path.unlink()
+    log = out_dir / f"{window}.sim.log"
+    seconds = run([binary, "+test=workload", f"+period_ns={ACQ_PERIOD_NS}", f"+dump_file={raw}",
+                   f"+dump_start_ns={start}", f"+dump_end_ns={end}"], log, args.timeout)
+    dumped = re.search(r"^idle_power dumped ([\d.]+) to ([\d.]+) ns$", log.read_text(errors="replace"), flags=re.M)
+    if not raw.exists() or not dumped:
+        raise CheckError(f"no VCD for the {window} window; see {os.path.relpath(log)}")
+    if float(dumped.group(2)) < end - 0.1:
+        raise CheckError(f"the {window} dump ends at {dumped.group(2)} ns, before the window's end; "
+                         f"see {os.path.relpath(log)}")
+    changes = design_vcd(raw, vcd, end)
+    raw.unlink()
+    print(f"idle_power: {window} window dumped in {seconds:.0f} s, {changes} value changes")
+    return changes
 
 
 # power
@@ -399,10 +477,10 @@ def unit_of(name):
     for separator in ("/", "."):
         if separator in name:
             return name.split(separator)[0]
-    return "(top)"
+    return "(top level)"
 
 
-def breakdown(figures, gates_file, count):
+def breakdown(figures, count):
     units = {}
     for name, power in figures["instances"]:
         units[unit_of(name)] = units.get(unit_of(name), 0.0) + power
@@ -417,9 +495,10 @@ def breakdown(figures, gates_file, count):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist", nargs="?",
-                        help="gate-level netlist (default: the final netlist, else the synthesized one)")
+    parser.add_argument("netlist", nargs="?", help="gate-level netlist (default: sign-off's final netlist)")
     parser.add_argument("--spef", help="parasitics at the typical corner (default: sign-off's, with its netlist)")
+    parser.add_argument("--reuse-dumps", action="store_true",
+                        help="take workload.log and the window VCDs already in --out, and rerun only the power analysis")
     parser.add_argument("--out", default=str(ROOT / "build" / "own" / "idle_power"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for each tool run")
@@ -445,7 +524,7 @@ def main():
     verdict = "PASS" if ratio <= RATIO_LIMIT_PCT else "FAIL"
     print(f"idle_power: {ratio:.2f}% of full load against {RATIO_LIMIT_PCT:.0f}%, "
           f"{time.monotonic() - started:.0f} s in all")
-    print(f"IDLE_POWER {verdict}")
+    print(f"IDLE_POWER {verdict}" + ("" if args.parasitics else " (no parasitics, an estimate)"))
     return 0 if verdict == "PASS" else 1
 
 
@@ -467,52 +546,56 @@ def measure(args):
         if not path.exists():
             raise CheckError(f"{path} is missing")
 
-    if args.netlist:
-        netlist = Path(args.netlist).resolve()
-    else:
-        netlist = FINAL_NETLIST if FINAL_NETLIST.exists() else SYNTH_NETLIST
+    netlist = Path(args.netlist).absolute() if args.netlist else FINAL_NETLIST
     if not netlist.exists():
-        raise CheckError(f"there is no netlist at {netlist}")
-    spef = Path(args.spef).resolve() if args.spef else None
+        raise CheckError(f"no netlist at {os.path.relpath(netlist)}")
+    spef = Path(args.spef).absolute() if args.spef else None
     if spef is None and netlist == FINAL_NETLIST:
         found = sorted((SIGNOFF_OUT / "parasitics").glob(f"*{CORNER}*.spef"))
         if not found:
-            raise CheckError(f"no {CORNER} parasitics under {SIGNOFF_OUT / 'parasitics'}")
+            raise CheckError(f"no {CORNER} parasitics under {os.path.relpath(SIGNOFF_OUT / 'parasitics')}")
         spef = found[0]
     if spef is not None and not spef.exists():
-        raise CheckError(f"there is no SPEF at {spef}")
+        raise CheckError(f"no SPEF at {os.path.relpath(spef)}")
+    args.parasitics = spef is not None
     print(f"idle_power: netlist {os.path.relpath(netlist)}, "
           f"{'parasitics ' + os.path.relpath(spef) if spef else 'no parasitics (wire load only, an estimate)'}")
 
     # workload on the netlist, then one dump per window
-    binary, _ = build_bench(netlist, kit, out_dir, args)
     run_log = out_dir / "workload.log"
-    seconds = run([binary, "+test=workload", f"+period_ns={ACQ_PERIOD_NS}"], run_log, args.timeout)
-    windows = workload_windows(run_log)
-    print(f"idle_power: workload passed in {seconds:.0f} s; "
-          + ", ".join(f"{window} {start:.1f} to {end:.1f} ns" for window, (start, end) in windows.items()))
+    if args.reuse_dumps:
+        if not run_log.exists():
+            raise CheckError(f"no workload log at {os.path.relpath(run_log)}")
+        windows = workload_windows(run_log)
+        print("idle_power: dumps reused; "
+              + ", ".join(f"{window} {start:.1f} to {end:.1f} ns" for window, (start, end) in windows.items()))
+    else:
+        binary, _ = build_bench(netlist, kit, out_dir, args)
+        seconds = run([binary, "+test=workload", f"+period_ns={ACQ_PERIOD_NS}"], run_log, args.timeout)
+        windows = workload_windows(run_log)
+        print(f"idle_power: workload passed in {seconds:.0f} s; "
+              + ", ".join(f"{window} {start:.1f} to {end:.1f} ns" for window, (start, end) in windows.items()))
 
     figures = {}
     for window, (start, end) in windows.items():
         vcd = out_dir / f"{window}.vcd"
-        if vcd.exists():
-            vcd.unlink()
-        log = out_dir / f"{window}.sim.log"
-        seconds = run([binary, "+test=workload", f"+period_ns={ACQ_PERIOD_NS}", f"+dump_file={vcd}",
-                       f"+dump_start_ns={start}", f"+dump_end_ns={end}"], log, args.timeout)
-        if not vcd.exists() or "idle_power dumped" not in log.read_text(errors="replace"):
-            raise CheckError(f"no VCD for the {window} window; see {os.path.relpath(log)}")
-        scope, changes = vcd_scope_and_close(vcd, end)
-        print(f"idle_power: {window} window dumped in {seconds:.0f} s, {changes} value changes")
+        if args.reuse_dumps:
+            if not vcd.exists():
+                raise CheckError(f"no VCD for the {window} window at {os.path.relpath(vcd)}")
+            changes = count_changes(vcd)
+        else:
+            changes = dump_window(binary, window, start, end, out_dir, args)
 
         report = out_dir / f"{window}.instances.rpt"
         log = out_dir / f"{window}.sta.log"
         env = dict(os.environ, NETLIST=str(netlist), CELL_LIB=str(kit["cell_lib"]), SRAM_LIB=str(kit["sram_lib"]),
-                   SDC=str(SDC), VCD=str(vcd), SCOPE=scope, REPORT=str(report), SPEF=str(spef or ""))
-        command = [sta, "-no_init", "-no_splash", "-exit", TCL] if Path(sta).name == "sta" else \
-            [sta, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", TCL]
-        seconds = run(command, log, args.timeout, env=env)
-        figures[window] = report_figures(log, report)
+                   SDC=str(SDC), VCD=str(vcd), SCOPE="dut", REPORT=str(report), SPEF=str(spef or ""))
+        command = [sta, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", TCL]
+        try:
+            seconds = run(command, log, args.timeout, env=env)
+            figures[window] = report_figures(log, report)
+        except CheckError as problem:
+            raise CheckError(f"no power report for the {window} window: {problem}")
         figures[window]["changes"] = changes
         result = figures[window]
         print(f"idle_power: {window} window in {seconds:.0f} s of power analysis: "
@@ -529,7 +612,7 @@ def measure(args):
             raise CheckError(f"the {window} window has no activity")
 
     print("idle_power: idle window")
-    print(breakdown(figures["idle"], out_dir / "idle.instances.rpt.gates", args.top))
+    print(breakdown(figures["idle"], args.top))
     return figures
 
 

@@ -28,18 +28,9 @@ puts "idle_power sram_begin"
 report_power -instances $sram_cells -digits 6
 puts "idle_power sram_end"
 
-# every leaf instance, for the breakdown by unit and by clock gate
+# every leaf instance, for the breakdown by unit
 set leaf_cells [get_cells -hierarchical -filter "is_hierarchical == 0" *]
 puts "idle_power leaf_cells [llength $leaf_cells]"
 report_power -instances $leaf_cells -digits 6 > $::env(REPORT)
 
-# clock nets: each gated clock and the cells that it reaches
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*" *]
-set out [open $::env(REPORT).gates w]
-foreach gate $clock_gates {
-  set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
-  set sinks [get_pins -of_objects $net -filter "direction == input"]
-  puts $out "[get_full_name $gate] [get_full_name $net] [llength $sinks]"
-}
-close $out
 puts "idle_power done"
