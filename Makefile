@@ -213,13 +213,74 @@ clean:
 # The project's own checks: no unknown control output after reset (Icarus,
 # RTL and each netlist present), and idle power against full load on a
 # netlist (the final one once sign-off has written it)
-.PHONY: check-four-state check-idle-power
+.PHONY: check-four-state check-four-state-selftest check-idle-power check-idle-power-selftest
 
 check-four-state:
 	$(PYTHON) scripts/four_state.py $(FOUR_STATE_TARGETS)
 
+# The same check must fail on an RTL copy and on a netlist copy in which
+# ho_valid has lost its reset
+FOUR_STATE_SELFTEST := $(BUILD)/four_state_selftest
+
+check-four-state-selftest:
+	@test -f $(RESULTS)/1_2_yosys.v || { echo "no synthesized netlist at $(RESULTS)/1_2_yosys.v"; exit 1; }
+	rm -rf $(FOUR_STATE_SELFTEST)
+	mkdir -p $(FOUR_STATE_SELFTEST)
+	cp -r rtl $(FOUR_STATE_SELFTEST)/rtl
+	sed -i "/^ *ho_valid <= 1'b0;/d" $(FOUR_STATE_SELFTEST)/rtl/acq_trk.sv
+	perl -0pe 's/(\.Q\(ho_valid\),\s*\.RESET_B\()rst_n\)/$${1}1\x27b1)/' $(RESULTS)/1_2_yosys.v \
+	  > $(FOUR_STATE_SELFTEST)/ho_valid_no_reset.v
+	@status=0; \
+	for case in rtl:$(FOUR_STATE_SELFTEST)/rtl/acq_trk.sv netlist:$(FOUR_STATE_SELFTEST)/ho_valid_no_reset.v; do \
+	  file=$${case#*:}; \
+	  if [ $${case%%:*} = rtl ]; then original=rtl/acq_trk.sv; target=rtl; else original=$(RESULTS)/1_2_yosys.v; target=$$file; fi; \
+	  log=$(FOUR_STATE_SELFTEST)/$${case%%:*}.log; \
+	  if cmp -s $$original $$file; then echo "no reset removed in $$file"; status=1; continue; fi; \
+	  if $(PYTHON) scripts/four_state.py --rtl-root $(FOUR_STATE_SELFTEST) --out $(FOUR_STATE_SELFTEST)/out $$target > $$log 2>&1; then \
+	    echo "four_state passed the $${case%%:*} copy without the ho_valid reset, which it must fail"; status=1; \
+	  elif grep -q "^  four_state unknown control ho_valid" $$log; then \
+	    echo "four_state fails the $${case%%:*} copy without the ho_valid reset as it must:"; grep "FAIL" $$log; \
+	  else \
+	    echo "four_state failed the $${case%%:*} copy, but not on ho_valid:"; cat $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+IDLE_POWER_OUT := build/own/idle_power
+
 check-idle-power:
-	$(PYTHON) scripts/idle_power.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+	$(PYTHON) scripts/idle_power.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(IDLE_POWER_OUT)
+
+# The power check must fail without the idle window, without a window's
+# VCD, and without a power report. It reuses the dumps of the last
+# check-idle-power run on the synthesized netlist, so no case simulates.
+IDLE_POWER_SELFTEST := $(BUILD)/idle_power_selftest
+
+check-idle-power-selftest:
+	@test -f $(IDLE_POWER_OUT)/idle.vcd || { echo "no dumps in $(IDLE_POWER_OUT): run make check-idle-power POWER_NETLIST=$(RESULTS)/1_2_yosys.v first"; exit 1; }
+	rm -rf $(IDLE_POWER_SELFTEST)
+	for case in no_window no_vcd no_power; do \
+	  mkdir -p $(IDLE_POWER_SELFTEST)/$$case; \
+	  cp $(IDLE_POWER_OUT)/workload.log $(IDLE_POWER_SELFTEST)/$$case/; \
+	  ln -s $(abspath $(IDLE_POWER_OUT))/load.vcd $(abspath $(IDLE_POWER_OUT))/idle.vcd $(IDLE_POWER_SELFTEST)/$$case/; \
+	done
+	sed -i '/^FIGURE idle_start_ns /d' $(IDLE_POWER_SELFTEST)/no_window/workload.log
+	rm $(IDLE_POWER_SELFTEST)/no_vcd/load.vcd
+	sed 's/^module hopeite_acq(/module hopeite_acq_renamed(/' $(RESULTS)/1_2_yosys.v > $(IDLE_POWER_SELFTEST)/no_top.v
+	@status=0; \
+	for case in no_window:"printed no idle_start_ns" no_vcd:"no VCD for the load window" no_power:"no power report for the load window"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; netlist=$(RESULTS)/1_2_yosys.v; \
+	  [ $$name = no_power ] && netlist=$(IDLE_POWER_SELFTEST)/no_top.v; \
+	  log=$(IDLE_POWER_SELFTEST)/$$name.log; \
+	  if $(PYTHON) scripts/idle_power.py $$netlist --reuse-dumps --out $(IDLE_POWER_SELFTEST)/$$name > $$log 2>&1; then \
+	    echo "idle_power passed $$name, which it must fail"; status=1; \
+	  elif grep -q "FAIL.*$$expected" $$log; then \
+	    echo "idle_power fails $$name as it must:"; grep "FAIL" $$log; \
+	  else \
+	    echo "idle_power failed $$name for another reason:"; cat $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # CI: model self-test, the sign-off command on the sources (lock, design,
 # bench, mutants), the flow through global placement with its gate checks,
