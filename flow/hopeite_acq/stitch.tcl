@@ -1,0 +1,415 @@
+# Scan chains stitched by placement, as a plain odb script.
+#
+# Sourced as POST_GLOBAL_PLACE_SKIP_IO_TCL: the cells have their first
+# global placement, the scan pins are not placed yet, so the pin placer
+# (3_2) puts scan_in[i] and scan_out[i] next to the ends of chain i and the
+# final global placement (3_3), the port buffers and the resizer's repair
+# (3_4) all see the scan nets.
+#
+# Chains 0 to 7 take the flops clocked from acq_clk, chain 8 those from
+# pclk. A flop's clock is traced from its CLK pin back through clock gates,
+# buffers and inverters to an input port. Each domain is cut into vertical
+# stripes of equal flop counts, one a chain, and each stripe is walked as a
+# snake of vertical bands (up one band, down the next, an even number of
+# bands) so that a chain starts and ends at the south of its stripe, where
+# the scan pins are. No chain ends on the first stage of a synchronizer.
+#
+# Also standalone: ODB=in.odb OUT=out.odb REPORT=chains.txt openroad -exit stitch.tcl
+namespace eval stitch {
+  variable chains_by_clock {acq_clk {0 1 2 3 4 5 6 7} pclk {8}}
+  variable scan_master_pattern sg13g2_sdf*
+  # First stage of a synchronizer: the two-flop crossing and reset
+  # synchronizers (acq_sync2, acq_reset_sync) and the first bist_en stage
+  variable first_stage_patterns {*stage1*}
+  variable buffer_master sg13g2_buf_1
+  variable tie_low_master sg13g2_tielo
+  variable prefix scan_stitch
+}
+
+proc stitch::fail {text} {
+  utl::error FLW 930 "stitch: $text"
+}
+
+proc stitch::um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc stitch::port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    fail "no port $name"
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc stitch::signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Root of a clock net: {port inverted} or {"other:WHY" 0}. Clock gates are
+# followed through their CLK pin and recorded; buffers and inverters
+# through their only input.
+proc stitch::clock_root {net} {
+  variable roots
+  variable gates
+  set path {}
+  set inverted 0
+  set root ""
+  while { 1 } {
+    if { [info exists roots($net)] } {
+      lassign $roots($net) root below
+      set inverted [expr {$inverted ^ $below}]
+      break
+    }
+    lappend path [list $net $inverted]
+    set port ""
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        set port [$bterm getName]
+      }
+    }
+    if { $port ne "" } {
+      set root $port
+      break
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      set root "other:undriven [$net getName]"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_*lgcp* $master] } {
+      dict set gates [$inst getName] $inst
+      set next [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind] && [signal_input $inst] ne "NULL" } {
+      if { $kind eq "inv" } {
+        set inverted [expr {!$inverted}]
+      }
+      set next [[signal_input $inst] getNet]
+    } else {
+      set root "other:$master [$inst getName]"
+      break
+    }
+    if { $next eq "NULL" || [llength $path] > 64 } {
+      set root "other:broken clock path at [$inst getName]"
+      break
+    }
+    set net $next
+  }
+  # Remember every net on the way, with its polarity relative to the root
+  foreach step $path {
+    lassign $step seen polarity
+    set roots($seen) [list $root [expr {$inverted ^ $polarity}]]
+  }
+  return [list $root $inverted]
+}
+
+# Disconnect a pin; a tie cell left driving nothing goes with its net
+proc stitch::release {iterm} {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return
+  }
+  $iterm disconnect
+  drop_tie_net $net
+}
+
+proc stitch::drop_tie_net {net} {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [$net getBTermCount] > 0 } {
+    return
+  }
+  set inst [$driver getInst]
+  if { ![string match sg13g2_tie* [[$inst getMaster] getName]] } {
+    return
+  }
+  if { [$net getITermCount] == 1 } {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# What drives scan_out[i] today: a tie cell, perhaps behind port buffers,
+# or the buffer of an earlier stitch. All of it goes.
+proc stitch::clear_output {net} {
+  variable prefix
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    return {}
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set removed [list "[$inst getName] ($master)"]
+  if { [string match sg13g2_tie* $master] } {
+    odb::dbInst_destroy $inst
+    return $removed
+  }
+  set input [signal_input $inst]
+  if { [string match sg13g2_buf_* $master] && $input ne "NULL" && [$input getNet] ne "NULL" } {
+    set upstream [$input getNet]
+    if { [string match ${prefix}_* [$inst getName]] } {
+      odb::dbInst_destroy $inst
+      return $removed
+    }
+    set up [$upstream getFirstOutput]
+    if { $up ne "NULL" && [string match sg13g2_tie* [[[$up getInst] getMaster] getName]] } {
+      odb::dbInst_destroy $inst
+      lappend removed "[[$up getInst] getName] ([[[$up getInst] getMaster] getName])"
+      drop_tie_net $upstream
+      return $removed
+    }
+  }
+  fail "[$net getName] is driven by [$inst getName] ($master), not by a tie cell"
+}
+
+proc stitch::center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order {x y inst} items as a snake of vertical bands over their bounding
+# box: up the first band, down the next, with an even number of bands.
+proc stitch::snake {items} {
+  set count [llength $items]
+  if { $count < 2 } {
+    return $items
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x0 + 1)}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
+  # Band width for the shortest snake through spread points: sqrt(3 A / N)
+  set band [expr {sqrt(3.0 * $width * $height / $count)}]
+  set bands [expr {max(2, int(round($width / $band)))}]
+  if { $bands % 2 } {
+    incr bands
+  }
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set index [expr {min($bands - 1, int(($x - $x0) * double($bands) / $width))}]
+    set key [expr {$index % 2 ? -$y : $y}]
+    lappend keyed [list $index $key {*}$item]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap item $keyed {lrange $item 2 end}]
+}
+
+proc stitch::first_stage {inst} {
+  variable first_stage_patterns
+  foreach pattern $first_stage_patterns {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc stitch::run {{report ""}} {
+  variable chains_by_clock
+  variable scan_master_pattern
+  variable buffer_master
+  variable tie_low_master
+  variable prefix
+  variable roots
+  variable gates
+  array unset roots
+  set gates {}
+  set block [ord::get_db_block]
+  set started [clock milliseconds]
+
+  # Scan flops and their clock roots
+  set domains {}
+  set others {}
+  set inverted_count 0
+  set flop_count 0
+  foreach inst [$block getInsts] {
+    if { ![string match $scan_master_pattern [[$inst getMaster] getName]] } {
+      continue
+    }
+    incr flop_count
+    set clock_net [[$inst findITerm CLK] getNet]
+    if { $clock_net eq "NULL" } {
+      lassign {"other:no clock" 0} root inverted
+    } else {
+      lassign [clock_root $clock_net] root inverted
+    }
+    if { [dict exists $chains_by_clock $root] } {
+      dict lappend domains $root [list {*}[center $inst] $inst]
+      incr inverted_count $inverted
+    } else {
+      lappend others [list $inst $root]
+    }
+  }
+  if { $flop_count == 0 } {
+    fail "no $scan_master_pattern flops"
+  }
+
+  # Clock gates on the way must open on scan_en
+  set scan_enable [port_net scan_en]
+  set gates_joined 0
+  dict for {name gate} $gates {
+    set pin [$gate findITerm SCE]
+    if { $pin ne "NULL" && [$pin getNet] ne $scan_enable } {
+      release $pin
+      $pin connect $scan_enable
+      incr gates_joined
+    }
+  }
+
+  # Whatever scan_replace or an earlier run left on SCD and SCE goes
+  foreach inst [$block getInsts] {
+    if { [string match $scan_master_pattern [[$inst getMaster] getName]] } {
+      release [$inst findITerm SCD]
+      release [$inst findITerm SCE]
+    }
+  }
+
+  # Chains: equal stripes of each domain, each a snake
+  set chains {}
+  dict for {root ids} $chains_by_clock {
+    set items [expr {[dict exists $domains $root] ? [dict get $domains $root] : {}}]
+    set count [llength $items]
+    set parts [llength $ids]
+    if { $count < $parts } {
+      fail "$count flops on $root for [llength $ids] chains"
+    }
+    set items [lsort -integer -index 0 $items]
+    set start 0
+    for {set part 0} {$part < $parts} {incr part} {
+      set size [expr {$count / $parts + ($part < $count % $parts ? 1 : 0)}]
+      set order [snake [lrange $items $start [expr {$start + $size - 1}]]]
+      incr start $size
+      # No chain ends on a synchronizer's first stage
+      set last [expr {[llength $order] - 1}]
+      for {set index $last} {$index > 0 && [first_stage [lindex $order $index 2]]} {incr index -1} {}
+      if { $index != $last } {
+        set moved [lindex $order $index]
+        set order [lreplace $order $index $index]
+        lappend order $moved
+      }
+      dict set chains [lindex $ids $part] [list $root [lmap item $order {lindex $item 2}]]
+    }
+  }
+
+  # Stitch: scan_in -> SCD, Q -> next SCD, last Q -> buffer -> scan_out
+  set buffer [[ord::get_db] findMaster $buffer_master]
+  set table {}
+  set total_wire 0.0
+  foreach id [lsort -integer [dict keys $chains]] {
+    lassign [dict get $chains $id] root flops
+    set previous [port_net "scan_in\[$id\]"]
+    set wire 0.0
+    set where {}
+    foreach inst $flops {
+      [$inst findITerm SCD] connect $previous
+      [$inst findITerm SCE] connect $scan_enable
+      set q [$inst findITerm Q]
+      if { [$q getNet] eq "NULL" } {
+        $q connect [odb::dbNet_create $block "${prefix}_q_[$inst getId]"]
+      }
+      set previous [$q getNet]
+      set here [center $inst]
+      if { [llength $where] } {
+        set wire [expr {$wire + [um [expr {abs([lindex $here 0] - [lindex $where 0]) + abs([lindex $here 1] - [lindex $where 1])}]]}]
+      }
+      set where $here
+    }
+    set out [port_net "scan_out\[$id\]"]
+    set removed [clear_output $out]
+    set name "${prefix}_out_$id"
+    set drive [odb::dbInst_create $block $buffer $name]
+    [$drive findITerm A] connect $previous
+    [$drive findITerm X] connect $out
+    $drive setLocation {*}[center [lindex $flops end]]
+    $drive setPlacementStatus PLACED
+    set total_wire [expr {$total_wire + $wire}]
+    lappend table [list $id $root [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName] $wire $removed]
+  }
+
+  # Flops on no chain: their scan inputs are tied low so shift leaves them
+  if { [llength $others] } {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_low_master] "${prefix}_tie_lo"]
+    set low [odb::dbNet_create $block "${prefix}_lo"]
+    [$tie findITerm L_LO] connect $low
+    lassign [center [lindex $others 0 0]] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    foreach entry $others {
+      set inst [lindex $entry 0]
+      [$inst findITerm SCD] connect $low
+      [$inst findITerm SCE] connect $low
+    }
+  }
+  catch { global_connect }
+
+  # Report
+  set lines {}
+  lappend lines "Scan chains stitched by placement ([expr {[clock milliseconds] - $started}] ms)"
+  lappend lines [format "%-5s %-7s %6s %9s  %-50s %s" chain clock length "wire um" "first flop" "last flop"]
+  foreach row $table {
+    lassign $row id root length first last wire removed
+    lappend lines [format "%-5d %-7s %6d %9.0f  %-50s %s" $id $root $length $wire $first $last]
+  }
+  set stitched [expr {$flop_count - [llength $others]}]
+  lappend lines [format "total: %d scan flops, %d stitched in %d chains, scan wire %.0f um (flop to flop)" \
+    $flop_count $stitched [dict size $chains] $total_wire]
+  dict for {root ids} $chains_by_clock {
+    set lengths {}
+    foreach row $table {
+      if { [lindex $row 1] eq $root } {
+        lappend lengths [lindex $row 2]
+      }
+    }
+    lappend lines "$root: [llength $lengths] chains, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+  }
+  lappend lines "clock gates on scan flop clocks: [dict size $gates], SCE joined to scan_en here: $gates_joined"
+  lappend lines "scan flops on an inverted clock: $inverted_count"
+  foreach row $table {
+    lassign $row id root length first last wire removed
+    if { [llength $removed] } {
+      lappend lines "scan_out\[$id\]: removed [join $removed {, }]"
+    }
+  }
+  lappend lines "flops on no acq_clk or pclk chain: [llength $others]"
+  foreach entry $others {
+    lassign $entry inst root
+    lappend lines "  [$inst getName]: clock root $root"
+  }
+  set text [join $lines "\n"]
+  puts $text
+  if { $report ne "" } {
+    file mkdir [file dirname $report]
+    set handle [open $report w]
+    puts $handle $text
+    close $handle
+  }
+  return $table
+}
+
+if { [info exists ::env(ODB)] && [info exists ::env(OUT)] } {
+  read_db $::env(ODB)
+  stitch::run [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
+  write_db $::env(OUT)
+} else {
+  set stitch_report ""
+  if { [info exists ::env(REPORTS_DIR)] } {
+    set stitch_report $::env(REPORTS_DIR)/scan_chains.txt
+  }
+  stitch::run $stitch_report
+}
