@@ -187,7 +187,8 @@ check-floorplan: $(RESULTS)/3_4_place_resized.odb
 	ODB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 # The same check must fail on a pin moved to the wrong edge, on an SRAM
-# turned the wrong way, and on settings that route signals on TopMetal2
+# turned the wrong way, on a broken scan chain, on two chains joined, and
+# on settings that route signals on TopMetal2
 SELFTEST := $(BUILD)/selftest
 
 check-floorplan-selftest: $(RESULTS)/3_4_place_resized.odb
@@ -195,7 +196,8 @@ check-floorplan-selftest: $(RESULTS)/3_4_place_resized.odb
 	ODB=$< OUT=$(SELFTEST) $(OPENROAD_RUN) scripts/check_floorplan_cases.tcl > $(LOGS)/selftest_cases.log
 	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal2/' $(BLOCK)/route.mk > $(SELFTEST)/route.mk
 	@status=0; \
-	for case in $(SELFTEST)/pin_on_east_edge.odb $(SELFTEST)/sram_row2_facing_south.odb settings:$(SELFTEST)/route.mk; do \
+	for case in $(SELFTEST)/pin_on_east_edge.odb $(SELFTEST)/sram_row2_facing_south.odb \
+	  $(SELFTEST)/scan_scd_broken.odb $(SELFTEST)/scan_chains_joined.odb settings:$(SELFTEST)/route.mk; do \
 	  odb=$$case; settings="$(wildcard $(BLOCK)/*.mk)"; \
 	  case $$case in settings:*) odb=$<; settings=$${case#settings:};; esac; \
 	  log=$(SELFTEST)/$$(basename $${case#settings:}).log; \

@@ -345,20 +345,185 @@ foreach inst $cells {
   }
 }
 result scan_flops [expr {[llength $plain] == 0 && $scan_flops > 0}] "$scan_flops scan flops, [llength $plain] without scan [lrange $plain 0 4]"
-set stitched 0
-set chain_clocks {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if { $port eq "NULL" || [$port getNet] eq "NULL" } {
-    continue
-  }
-  foreach iterm [[$port getNet] getITerms] {
-    if { [[$iterm getMTerm] getName] eq "SCD" } {
-      incr stitched
-      break
+# Chains: traced from scan_in[i] through SCD ... Q, across buffers and
+# delay cells that the resizer adds, to scan_out[i]
+proc follow {net} {
+  # Scan inputs and output ports reached from a net: {SCD-iterm ...} and
+  # {port ...}, through buffers and delay cells; inverters count in parity
+  set scd {}
+  set ports {}
+  set parity 0
+  set queue [list [list $net 0]]
+  set seen {}
+  while { [llength $queue] } {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if { [dict exists $seen [$net getId]] } {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]] } {
+        lappend ports [list [$bterm getName] $inverted]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set mterm [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { $mterm eq "SCD" } {
+        lappend scd [list $iterm $inverted]
+      } elseif { [regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind] } {
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+            lappend queue [list [$out getNet] [expr {$inverted ^ ($kind eq "inv")}]]
+          }
+        }
+      }
     }
   }
+  return [list $scd $ports]
 }
-result chains [expr {$stitched == $scan_chains}] "$stitched of $scan_chains scan_in ports reach a scan flop"
+
+proc source_port {net} {
+  # The input port behind a net, through buffers, inverters and clock gates
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set next ""
+    if { [string match sg13g2_*lgcp* $master] } {
+      set next [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^sg13g2_(buf|dlygate|inv)} $master] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          set next [$iterm getNet]
+        }
+      }
+    }
+    if { $next eq "" || $next eq "NULL" } {
+      return "$master [$inst getName]"
+    }
+    set net $next
+  }
+  return "too deep"
+}
+
+set chain_domains {acq_clk {0 1 2 3 4 5 6 7} pclk {8}}
+set chain_faults {}
+set chain_lengths {}
+set chain_clock_faults {}
+set chain_end_faults {}
+set scan_enable_faults 0
+set in_chain {}
+set all_scan {}
+foreach inst $cells {
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    dict set all_scan [$inst getName] 1
+  }
+}
+set complete 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set want [expr {$chain < 8 ? "acq_clk" : "pclk"}]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if { $port eq "NULL" || [$port getNet] eq "NULL" } {
+    lappend chain_faults "scan_in\[$chain\] missing or unconnected"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  set clocks {}
+  while { 1 } {
+    lassign [follow $net] scd ports
+    set targets [expr {[llength $scd] + [llength $ports]}]
+    if { $targets == 0 } {
+      lappend chain_faults "chain $chain broken after [expr {$last eq {} ? "scan_in\[$chain\]" : $last}] ($length flops)"
+      break
+    }
+    if { $targets > 1 } {
+      set names [concat [lmap item $scd {[[lindex $item 0] getInst] getName}] [lmap item $ports {lindex $item 0}]]
+      lappend chain_faults "chain $chain forks after [expr {$last eq {} ? "scan_in\[$chain\]" : $last}] to [lrange $names 0 2]"
+      break
+    }
+    if { [llength $ports] } {
+      lassign [lindex $ports 0] name inverted
+      if { $name ne "scan_out\[$chain\]" } {
+        lappend chain_faults "chain $chain ends on $name"
+      } elseif { $inverted } {
+        lappend chain_faults "chain $chain reaches $name inverted"
+      } else {
+        incr complete
+      }
+      break
+    }
+    lassign [lindex $scd 0] iterm inverted
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if { [dict exists $in_chain $name] } {
+      lappend chain_faults "chain $chain reaches $name again (chain [dict get $in_chain $name])"
+      break
+    }
+    if { $inverted } {
+      lappend chain_faults "chain $chain reaches $name inverted"
+    }
+    dict set in_chain $name $chain
+    incr length
+    set last $name
+    # One clock a chain, and the chain's own
+    set clock_net [[$inst findITerm CLK] getNet]
+    set root [expr {$clock_net eq "NULL" ? "none" : [source_port $clock_net]}]
+    dict incr clocks $root
+    # Shift enable from scan_en
+    set enable [[$inst findITerm SCE] getNet]
+    if { $enable eq "NULL" || [source_port $enable] ne "scan_en" } {
+      incr scan_enable_faults
+    }
+    set q [[$inst findITerm Q] getNet]
+    if { $q eq "NULL" } {
+      lappend chain_faults "chain $chain: $name has no Q net"
+      break
+    }
+    set net $q
+  }
+  dict set chain_lengths $chain $length
+  if { [dict size $clocks] != 1 || ![dict exists $clocks $want] } {
+    lappend chain_clock_faults "chain $chain on [dict keys $clocks] (want $want)"
+  }
+  if { [string match *stage1* $last] } {
+    lappend chain_end_faults "chain $chain ends on synchronizer first stage $last"
+  }
+}
+result chains [expr {[llength $chain_faults] == 0}] \
+  "$complete of $scan_chains chains traced scan_in to scan_out, lengths [dict values $chain_lengths] [lrange $chain_faults 0 2]"
+result chain_clocks [expr {[llength $chain_clock_faults] == 0}] \
+  "chains 0-7 on acq_clk, 8 on pclk: [llength $chain_clock_faults] wrong [lrange $chain_clock_faults 0 2]"
+set missing [expr {[dict size $all_scan] - [dict size $in_chain]}]
+result chain_cover [expr {$missing == 0 && [dict size $in_chain] > 0}] \
+  "[dict size $in_chain] of [dict size $all_scan] scan flops on a chain"
+set spreads {}
+set balanced 1
+dict for {domain ids} $chain_domains {
+  set lengths [lmap id $ids {expr {[dict exists $chain_lengths $id] ? [dict get $chain_lengths $id] : 0}}]
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  lappend spreads "$domain [tcl::mathfunc::min {*}$lengths]-[tcl::mathfunc::max {*}$lengths]"
+  if { $spread > 1 } {
+    set balanced 0
+  }
+}
+result chain_balance $balanced "lengths within a domain differ by at most 1: [join $spreads {, }]"
+result chain_ends [expr {[llength $chain_end_faults] == 0}] "[llength $chain_end_faults] chains end on a synchronizer's first stage [lrange $chain_end_faults 0 2]"
+result scan_enable [expr {$scan_enable_faults == 0}] "$scan_enable_faults chained flops with SCE not from scan_en"
 
 finish

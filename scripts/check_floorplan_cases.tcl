@@ -27,8 +27,36 @@ foreach inst [$block getInsts] {
 }
 set turned [lindex [lsort -integer -index 0 $rows] 2 1]
 set corner [list [[$turned getBBox] xMin] [[$turned getBBox] yMin]]
+set orient [$turned getOrient]
 $turned setPlacementStatus PLACED
 $turned setOrient R0
 $turned setLocation {*}$corner
 $turned setPlacementStatus FIRM
 write_db $::env(OUT)/sram_row2_facing_south.odb
+$turned setPlacementStatus PLACED
+$turned setOrient $orient
+$turned setLocation {*}$corner
+$turned setPlacementStatus FIRM
+
+# Scan chains: one SCD connection broken in the middle of a chain, and two
+# chains joined (a flop's scan input moved to a flop of another chain)
+set scan {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] ne "NULL" } {
+    lappend scan $inst
+  }
+}
+set count [llength $scan]
+set broken [[lindex $scan [expr {$count / 2}]] findITerm SCD]
+set was [$broken getNet]
+$broken disconnect
+write_db $::env(OUT)/scan_scd_broken.odb
+$broken connect $was
+
+set moved [[lindex $scan [expr {$count / 4}]] findITerm SCD]
+set was [$moved getNet]
+$moved disconnect
+$moved connect [[[lindex $scan [expr {3 * $count / 4}]] findITerm Q] getNet]
+write_db $::env(OUT)/scan_chains_joined.odb
+$moved disconnect
+$moved connect $was
