@@ -2,6 +2,7 @@
 #
 #   make synth | floorplan | place | cts | route | final | signoff
 #   make check-floorplan check-floorplan-selftest
+#   make check-scan-shift check-scan-shift-selftest [SCAN_NETLIST=...]
 #
 # Each stage reruns when the content of its inputs or settings changes
 # (flow/lib/key.sh), never because of a file date, and saves its database
@@ -222,6 +223,23 @@ check-four-state:
 
 check-idle-power:
 	$(PYTHON) scripts/idle_power.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+
+# Scan shift: the chains traced in a netlist and shifted in Icarus, with the
+# SRAM enables watched (the final netlist by default, or SCAN_NETLIST; the
+# placed design's netlist comes from make scan-netlist). The self-test must
+# fail on a missing netlist, on two SCD pins swapped and on a bank enable
+# that toggles in shift.
+.PHONY: check-scan-shift check-scan-shift-selftest scan-netlist
+
+check-scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST)
+
+check-scan-shift-selftest:
+	$(PYTHON) scripts/scan_shift.py --selftest $(SCAN_NETLIST)
+
+scan-netlist: $(RESULTS)/3_4_place_resized.odb
+	echo 'read_db $<; write_verilog $(RESULTS)/3_4_place_resized.v' > $(BUILD)/scan_netlist.tcl
+	$(OPENROAD_RUN) $(BUILD)/scan_netlist.tcl > $(LOGS)/scan_netlist.log
 
 # CI: model self-test, the sign-off command on the sources (lock, design,
 # bench, mutants), the flow through global placement with its gate checks,

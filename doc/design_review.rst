@@ -12,8 +12,8 @@ DR-2              high      A toggle commit lets one reset alone flip the toggle
                             re-commit stale values.                                                                     configuration copy is cleared only by ``acq_rst_n``.
 DR-3              high      Changing G or N while running subtracts old products with the new delay, so the moving       A change of N, G or the ring's stream clears S and the history count, and the metric is    ``gcor``
                             sum keeps a permanent offset.                                                                invalid until N + G samples are in.
-DR-4              high      ``bist_en`` and the first ``bist_men`` registered on one edge write bank 0 in the cycle      ``bist_en`` passes three stages and every enable is held low one cycle before and after      ``bist``; scan shift simulation (not yet
-                            ``A_BIST_EN`` changes; scan shift toggles the BIST enables.                                 ``A_BIST_EN`` changes. ``scan_mode`` holds all bank enables low.                           written)
+DR-4              high      ``bist_en`` and the first ``bist_men`` registered on one edge write bank 0 in the cycle      ``bist_en`` passes three stages and every enable is held low one cycle before and after      ``bist``; ``make check-scan-shift``
+                            ``A_BIST_EN`` changes; scan shift toggles the BIST enables.                                 ``A_BIST_EN`` changes. ``scan_mode`` holds all bank enables low.
 DR-5              high      One read port cannot collect 12 finished hypotheses per offset at full rate.                 The peak detector takes each lane's segment-3 sum from the add stage through a short        ``workload``, ``latency``
                                                                                                                         queue, one insert per cycle.
 DR-6              high      At 5 or 6 lanes a window shifted once per offset cannot feed lanes on two offsets.           ``LANES`` is 4, where one offset takes exactly 12 cycles. The choice is recorded with the   ``workload`` (``search_offset_cycles`` = 12)

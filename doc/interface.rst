@@ -96,7 +96,7 @@ port                     dir  description
 ``scan_en``              in   shift enable; opens every clock gate
 ``scan_mode``            in   test mode: root gates forced on, resets from the pins, bank enables held low
 ``scan_in`` [8:0]        in   chain inputs; chains 0 to 7 on ``acq_clk``, 8 on ``pclk``
-``scan_out`` [8:0]       out  chain outputs; 0 until the chains are stitched
+``scan_out`` [8:0]       out  chain outputs, stitched by placement after the first global placement
 =======================  ===  ==========================================================================
 
 Registers
