@@ -80,7 +80,7 @@ $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
 	  frozen-outline $(wildcard $(FROZEN_OUTLINE))
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	@$(KEY) $@ $< $(BLOCK)/place.mk $(BLOCK)/place.tcl $(BLOCK)/stitch.tcl $(BLOCK)/release.tcl $(BLOCK)/route.tcl $(LIB)/corners.tcl $(LIB)/report.tcl \
+	@$(KEY) $@ $< $(BLOCK)/place.mk $(BLOCK)/place.tcl $(BLOCK)/placed.tcl $(BLOCK)/stitch.tcl $(BLOCK)/release.tcl $(BLOCK)/route.tcl $(LIB)/corners.tcl $(LIB)/report.tcl \
 	  $(LIB)/units.tcl $(LIB)/image.tcl
 
 $(KEYS)/cts.key: $(KEYS)/place.key FORCE

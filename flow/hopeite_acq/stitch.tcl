@@ -1,10 +1,13 @@
 # Scan chains stitched by placement, as a plain odb script.
 #
-# Sourced as POST_GLOBAL_PLACE_SKIP_IO_TCL: the cells have their first
-# global placement, the scan pins are not placed yet, so the pin placer
-# (3_2) puts scan_in[i] and scan_out[i] next to the ends of chain i and the
-# final global placement (3_3), the port buffers and the resizer's repair
-# (3_4) all see the scan nets.
+# Sourced after global placement (POST_GLOBAL_PLACE_TCL, through placed.tcl),
+# on the final global positions, before the resizer's repair (3_4), which
+# buffers the scan nets, and detailed placement, which moves cells little.
+# Stitching earlier, after the placement without pins, was tried: the final
+# global placement starts again from the centre and moves the cells so far
+# that the scan wire grew from 222 mm to 694 mm; stitched here it stays at
+# about 223 mm. The scan pins are placed by then, so chains take stripes
+# west to east in the order of their pins.
 #
 # Chains 0 to 7 take the flops clocked from acq_clk, chain 8 those from
 # pclk. A flop's clock is traced from its CLK pin back through clock gates,
@@ -14,7 +17,8 @@
 # bands) so that a chain starts and ends at the south of its stripe, where
 # the scan pins are. No chain ends on the first stage of a synchronizer.
 #
-# Also standalone: ODB=in.odb OUT=out.odb REPORT=chains.txt openroad -exit stitch.tcl
+# Also standalone:
+#   STITCH_ODB=in.odb STITCH_OUT=out.odb STITCH_REPORT=chains.txt openroad -exit stitch.tcl
 namespace eval stitch {
   variable chains_by_clock {acq_clk {0 1 2 3 4 5 6 7} pclk {8}}
   variable scan_master_pattern sg13g2_sdf*
@@ -46,6 +50,40 @@ proc stitch::port_net {name} {
     $bterm connect $net
   }
   return $net
+}
+
+# An input port's net after the port buffer that global placement may have
+# put on it; and whether a net comes from scan_en through buffers
+proc stitch::after_port_buffer {name} {
+  set net [port_net $name]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set loads [$net getITerms]
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[$inst findITerm X] getNet]
+  }
+  return $net
+}
+
+proc stitch::from_enable {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq "scan_en" } {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[signal_input [$driver getInst]] getNet]
+  }
+  return 0
 }
 
 proc stitch::signal_input {inst} {
@@ -142,37 +180,52 @@ proc stitch::drop_tie_net {net} {
   }
 }
 
-# What drives scan_out[i] today: a tie cell, perhaps behind port buffers,
-# or the buffer of an earlier stitch. All of it goes.
+# What drives scan_out[i] today: a tie cell, or the buffer of an earlier
+# stitch, perhaps behind the port buffer that global placement added. The
+# tie or the old buffer goes; a port buffer stays. Returns the net that the
+# chain's last flop must now drive, and what was removed.
 proc stitch::clear_output {net} {
   variable prefix
-  set driver [$net getFirstOutput]
-  if { $driver eq "NULL" } {
-    return {}
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  set removed [list "[$inst getName] ($master)"]
-  if { [string match sg13g2_tie* $master] } {
-    odb::dbInst_destroy $inst
-    return $removed
-  }
-  set input [signal_input $inst]
-  if { [string match sg13g2_buf_* $master] && $input ne "NULL" && [$input getNet] ne "NULL" } {
+  set removed {}
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return [list $net $removed]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_tie* $master] || [string match ${prefix}_* [$inst getName]] } {
+      lappend removed "[$inst getName] ($master)"
+      odb::dbInst_destroy $inst
+      return [list $net $removed]
+    }
+    set input [signal_input $inst]
+    if { ![string match sg13g2_buf_* $master] || $input eq "NULL" || [$input getNet] eq "NULL" } {
+      break
+    }
     set upstream [$input getNet]
-    if { [string match ${prefix}_* [$inst getName]] } {
-      odb::dbInst_destroy $inst
-      return $removed
-    }
     set up [$upstream getFirstOutput]
-    if { $up ne "NULL" && [string match sg13g2_tie* [[[$up getInst] getMaster] getName]] } {
-      odb::dbInst_destroy $inst
-      lappend removed "[[$up getInst] getName] ([[[$up getInst] getMaster] getName])"
-      drop_tie_net $upstream
-      return $removed
+    if { $up eq "NULL" || [$upstream getITermCount] > 2 || [$upstream getBTermCount] > 0 } {
+      break
     }
+    set net $upstream
   }
-  fail "[$net getName] is driven by [$inst getName] ($master), not by a tie cell"
+  fail "scan_out is driven by [$inst getName] ($master), not by a tie cell or a port buffer"
+}
+
+# Mean x of a chain's two scan pins, or its index while the pins are unplaced
+proc stitch::pin_x {id} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  foreach name [list "scan_in\[$id\]" "scan_out\[$id\]"] {
+    set bterm [$block findBTerm $name]
+    set bpins [expr {$bterm eq "NULL" ? {} : [$bterm getBPins]}]
+    if { ![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE" } {
+      return $id
+    }
+    set sum [expr {$sum + [[$bterm getBBox] xMin]}]
+  }
+  return [expr {$sum / 2}]
 }
 
 proc stitch::center {inst} {
@@ -261,11 +314,11 @@ proc stitch::run {{report ""}} {
   }
 
   # Clock gates on the way must open on scan_en
-  set scan_enable [port_net scan_en]
+  set scan_enable [after_port_buffer scan_en]
   set gates_joined 0
   dict for {name gate} $gates {
     set pin [$gate findITerm SCE]
-    if { $pin ne "NULL" && [$pin getNet] ne $scan_enable } {
+    if { $pin ne "NULL" && ![from_enable [$pin getNet]] } {
       release $pin
       $pin connect $scan_enable
       incr gates_joined
@@ -290,6 +343,8 @@ proc stitch::run {{report ""}} {
       fail "$count flops on $root for [llength $ids] chains"
     }
     set items [lsort -integer -index 0 $items]
+    # Stripes go west to east to the chains in the order of their pins
+    set ids [lmap entry [lsort -real -index 1 [lmap id $ids {list $id [pin_x $id]}]] {lindex $entry 0}]
     set start 0
     for {set part 0} {$part < $parts} {incr part} {
       set size [expr {$count / $parts + ($part < $count % $parts ? 1 : 0)}]
@@ -313,7 +368,7 @@ proc stitch::run {{report ""}} {
   set total_wire 0.0
   foreach id [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $id] root flops
-    set previous [port_net "scan_in\[$id\]"]
+    set previous [after_port_buffer "scan_in\[$id\]"]
     set wire 0.0
     set where {}
     foreach inst $flops {
@@ -330,8 +385,7 @@ proc stitch::run {{report ""}} {
       }
       set where $here
     }
-    set out [port_net "scan_out\[$id\]"]
-    set removed [clear_output $out]
+    lassign [clear_output [port_net "scan_out\[$id\]"]] out removed
     set name "${prefix}_out_$id"
     set drive [odb::dbInst_create $block $buffer $name]
     [$drive findITerm A] connect $previous
@@ -339,7 +393,8 @@ proc stitch::run {{report ""}} {
     $drive setLocation {*}[center [lindex $flops end]]
     $drive setPlacementStatus PLACED
     set total_wire [expr {$total_wire + $wire}]
-    lappend table [list $id $root [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName] $wire $removed]
+    lappend table [list $id $root [llength $flops] [string map {\\ ""} [[lindex $flops 0] getName]] \
+      [string map {\\ ""} [[lindex $flops end] getName]] $wire $removed]
   }
 
   # Flops on no chain: their scan inputs are tied low so shift leaves them
@@ -402,10 +457,10 @@ proc stitch::run {{report ""}} {
   return $table
 }
 
-if { [info exists ::env(ODB)] && [info exists ::env(OUT)] } {
-  read_db $::env(ODB)
-  stitch::run [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
-  write_db $::env(OUT)
+if { [info exists ::env(STITCH_ODB)] && [info exists ::env(STITCH_OUT)] } {
+  read_db $::env(STITCH_ODB)
+  stitch::run [expr {[info exists ::env(STITCH_REPORT)] ? $::env(STITCH_REPORT) : ""}]
+  write_db $::env(STITCH_OUT)
 } else {
   set stitch_report ""
   if { [info exists ::env(REPORTS_DIR)] } {
