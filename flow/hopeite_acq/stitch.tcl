@@ -228,6 +228,18 @@ proc stitch::pin_x {id} {
   return [expr {$sum / 2}]
 }
 
+# Manhattan distance in um from a port to an instance, or -1 while unplaced
+proc stitch::port_distance {name inst} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set bpins [$bterm getBPins]
+  if { ![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE" } {
+    return -1
+  }
+  set box [$bterm getBBox]
+  lassign [center $inst] x y
+  return [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+}
+
 proc stitch::center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -393,8 +405,9 @@ proc stitch::run {{report ""}} {
     $drive setLocation {*}[center [lindex $flops end]]
     $drive setPlacementStatus PLACED
     set total_wire [expr {$total_wire + $wire}]
+    set ports [list [port_distance "scan_in\[$id\]" [lindex $flops 0]] [port_distance "scan_out\[$id\]" [lindex $flops end]]]
     lappend table [list $id $root [llength $flops] [string map {\\ ""} [[lindex $flops 0] getName]] \
-      [string map {\\ ""} [[lindex $flops end] getName]] $wire $removed]
+      [string map {\\ ""} [[lindex $flops end] getName]] $wire $removed $ports]
   }
 
   # Flops on no chain: their scan inputs are tied low so shift leaves them
@@ -416,10 +429,10 @@ proc stitch::run {{report ""}} {
   # Report
   set lines {}
   lappend lines "Scan chains stitched by placement ([expr {[clock milliseconds] - $started}] ms)"
-  lappend lines [format "%-5s %-7s %6s %9s  %-50s %s" chain clock length "wire um" "first flop" "last flop"]
+  lappend lines [format "%-5s %-7s %6s %9s %6s %6s  %-48s %s" chain clock length "wire um" "in um" "out um" "first flop" "last flop"]
   foreach row $table {
-    lassign $row id root length first last wire removed
-    lappend lines [format "%-5d %-7s %6d %9.0f  %-50s %s" $id $root $length $wire $first $last]
+    lassign $row id root length first last wire removed ports
+    lappend lines [format "%-5d %-7s %6d %9.0f %6.0f %6.0f  %-48s %s" $id $root $length $wire {*}$ports $first $last]
   }
   set stitched [expr {$flop_count - [llength $others]}]
   lappend lines [format "total: %d scan flops, %d stitched in %d chains, scan wire %.0f um (flop to flop)" \
