@@ -5,9 +5,10 @@
 # buffers the scan nets, and detailed placement, which moves cells little.
 # Stitching earlier, after the placement without pins, was tried: the final
 # global placement starts again from the centre and moves the cells so far
-# that the scan wire grew from 222 mm to 694 mm; stitched here it stays at
-# about 223 mm. The scan pins are placed by then, so chains take stripes
-# west to east in the order of their pins.
+# that the flop-to-flop scan wire grew from 222 mm to 694 mm at 3_4;
+# stitched here it is 234 mm at 3_4. The scan pins are placed by then
+# (without the chains), so chains take stripes west to east in the order of
+# their pins; the pin-to-chain-end wires add about 30 mm.
 #
 # Chains 0 to 7 take the flops clocked from acq_clk, chain 8 those from
 # pclk. A flop's clock is traced from its CLK pin back through clock gates,
