@@ -350,6 +350,7 @@ def bench(netlist, lengths, out_dir, seed):
         f"  always #{acq_half} acq_clk = ~acq_clk;",
         f"  always #{p_half} pclk = ~pclk;",
         "  initial begin",
+        '    $timeformat(-9, 2, " ns", 1);',
         '    $readmemb("pattern.mem", pattern);',
         '    stream = $fopen("stream.txt", "w");',
         "    // resets from the pins in scan_mode: pulse, then release before the first edge",
