@@ -2,6 +2,7 @@
 #
 #   make synth | floorplan | place | cts | route | final | signoff
 #   make check-floorplan check-floorplan-selftest
+#   make check-scan-shift check-scan-shift-selftest [SCAN_NETLIST=...]
 #
 # Each stage reruns when the content of its inputs or settings changes
 # (flow/lib/key.sh), never because of a file date, and saves its database
@@ -79,7 +80,7 @@ $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
 	  frozen-outline $(wildcard $(FROZEN_OUTLINE))
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	@$(KEY) $@ $< $(BLOCK)/place.mk $(BLOCK)/place.tcl $(BLOCK)/release.tcl $(BLOCK)/route.tcl $(LIB)/corners.tcl $(LIB)/report.tcl \
+	@$(KEY) $@ $< $(BLOCK)/place.mk $(BLOCK)/place.tcl $(BLOCK)/placed.tcl $(BLOCK)/stitch.tcl $(BLOCK)/release.tcl $(BLOCK)/route.tcl $(LIB)/corners.tcl $(LIB)/report.tcl \
 	  $(LIB)/units.tcl $(LIB)/image.tcl
 
 $(KEYS)/cts.key: $(KEYS)/place.key FORCE
@@ -187,7 +188,8 @@ check-floorplan: $(RESULTS)/3_4_place_resized.odb
 	ODB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 # The same check must fail on a pin moved to the wrong edge, on an SRAM
-# turned the wrong way, and on settings that route signals on TopMetal2
+# turned the wrong way, on a broken scan chain, on two chains joined, and
+# on settings that route signals on TopMetal2
 SELFTEST := $(BUILD)/selftest
 
 check-floorplan-selftest: $(RESULTS)/3_4_place_resized.odb
@@ -195,7 +197,8 @@ check-floorplan-selftest: $(RESULTS)/3_4_place_resized.odb
 	ODB=$< OUT=$(SELFTEST) $(OPENROAD_RUN) scripts/check_floorplan_cases.tcl > $(LOGS)/selftest_cases.log
 	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal2/' $(BLOCK)/route.mk > $(SELFTEST)/route.mk
 	@status=0; \
-	for case in $(SELFTEST)/pin_on_east_edge.odb $(SELFTEST)/sram_row2_facing_south.odb settings:$(SELFTEST)/route.mk; do \
+	for case in $(SELFTEST)/pin_on_east_edge.odb $(SELFTEST)/sram_row2_facing_south.odb \
+	  $(SELFTEST)/scan_scd_broken.odb $(SELFTEST)/scan_chains_joined.odb settings:$(SELFTEST)/route.mk; do \
 	  odb=$$case; settings="$(wildcard $(BLOCK)/*.mk)"; \
 	  case $$case in settings:*) odb=$<; settings=$${case#settings:};; esac; \
 	  log=$(SELFTEST)/$$(basename $${case#settings:}).log; \
@@ -281,6 +284,23 @@ check-idle-power-selftest:
 	  fi; \
 	done; \
 	exit $$status
+
+# Scan shift: the chains traced in a netlist and shifted in Icarus, with the
+# SRAM enables watched (the final netlist by default, or SCAN_NETLIST; the
+# placed design's netlist comes from make scan-netlist). The self-test must
+# fail on a missing netlist, on two SCD pins swapped and on a bank enable
+# that toggles in shift.
+.PHONY: check-scan-shift check-scan-shift-selftest scan-netlist
+
+check-scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST)
+
+check-scan-shift-selftest:
+	$(PYTHON) scripts/scan_shift.py --selftest $(SCAN_NETLIST)
+
+scan-netlist: $(RESULTS)/3_4_place_resized.odb
+	echo 'read_db $<; write_verilog $(RESULTS)/3_4_place_resized.v' > $(BUILD)/scan_netlist.tcl
+	$(OPENROAD_RUN) $(BUILD)/scan_netlist.tcl > $(LOGS)/scan_netlist.log
 
 # CI: model self-test, the sign-off command on the sources (lock, design,
 # bench, mutants), the flow through global placement with its gate checks,
