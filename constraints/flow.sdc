@@ -15,3 +15,11 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source $constraints_dir/ports.sdc
 source $constraints_dir/crossings.sdc
+
+# scan_en changes only between shift and capture, and the tester drives it
+# at the shift clock (25 MHz). Held to one acq_clk cycle, its 9,746 scan
+# enable pins took the whole setup repair, so setup from scan_en gets four
+# cycles here and hold stays at one. The shift mode's constraints time the
+# same paths at sign-off at their real period, with no exception.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]

@@ -247,7 +247,7 @@ module acq_ring (
   logic [2:0] tag_p2;
   logic [2:0] tag_p3;
   logic [2:0] sel_p1;
-  logic [2:0] sel_p2;
+  logic [7:0] sel_hot;
   logic       bist_read;
   logic [63:0] read_data;
 
@@ -258,10 +258,10 @@ module acq_ring (
   // and ORed with the banks whose pins face the same channel, so that one
   // 64-bit bus leaves each channel instead of one per bank. In the middle
   // channel the east column's pair is combined first. The kept wires stop
-  // synthesis from regrouping the OR across channels.
-  logic [7:0]  sel_hot;
+  // synthesis from regrouping the OR across channels. The one-hot select
+  // is registered from sel_p1 in place of the encoded select, so that it
+  // starts at the banks instead of travelling out from the strip.
   logic [63:0] gated_data [8];
-  assign sel_hot = 8'b1 << sel_p2;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -286,7 +286,7 @@ module acq_ring (
       tag_p2 <= '0;
       tag_p3 <= '0;
       sel_p1 <= '0;
-      sel_p2 <= '0;
+      sel_hot <= 8'b1;
       read_data <= '0;
       bist_dout <= '0;
     end else begin
@@ -295,7 +295,7 @@ module acq_ring (
       tag_p2 <= tag_p1;
       tag_p3 <= tag_p2;
       sel_p1 <= bist_read ? bist_rsel_q : access_addr[10:8];
-      sel_p2 <= sel_p1;
+      sel_hot <= 8'b1 << sel_p1;
       if (|tag_p2) begin
         read_data <= selected_data;
       end

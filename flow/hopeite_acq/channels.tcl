@@ -43,6 +43,7 @@ foreach bank $banks {
 }
 
 # Nets into SRAM inputs, grouped by the channel of each load
+set nets [dict create]
 set net_groups [dict create]
 foreach bank $banks {
   set name [lindex $bank 0]
@@ -51,15 +52,20 @@ foreach bank $banks {
     if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" } {
       continue
     }
-    dict set net_groups [get_full_name $net] net $net
-    dict lappend net_groups [get_full_name $net] [dict get $bank_channel $name] $pin
+    set net_name [get_full_name $net]
+    set channel [dict get $bank_channel $name]
+    dict set nets $net_name $net
+    if { [dict exists $net_groups $net_name $channel] } {
+      dict set net_groups $net_name $channel [concat [dict get $net_groups $net_name $channel] [list $pin]]
+    } else {
+      dict set net_groups $net_name $channel [list $pin]
+    }
   }
 }
 
 set inserted [dict create 0 0 1 0 2 0]
-dict for {net_name entry} $net_groups {
-  set sta_net [dict get $entry net]
-  set groups [dict remove $entry net]
+dict for {net_name groups} $net_groups {
+  set sta_net [dict get $nets $net_name]
   if { [dict size $groups] < 2 } {
     continue
   }
