@@ -164,22 +164,6 @@ module acq_trk (
     end
   end
 
-  // The chip slice is taken from the index of the next sample while no
-  // request is up, so that it leaves a flop in the request cycle. Chip k of
-  // the window is unique-word chip (n - 16 - tau + k) mod 64.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chips[0] <= '0;
-      chips[1] <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (!raise[p] && !req_pend[p]) begin
-          chips[p] <= uw_twice[2*6'(next_index[p] - 6'd16 - tau[p]) +: 32];
-        end
-      end
-    end
-  end
-
   assign sat_early = early[0];
   assign sat_late = late[0];
   assign sat_chips = chips[0];
@@ -478,6 +462,49 @@ module acq_trk (
       h_valid <= s_valid;
       if (s_valid) begin
         h_path <= s_path;
+      end
+    end
+  end
+
+  // Chip slice
+  // The slice is taken from the index of the next sample while no request
+  // is up, so that it leaves a flop in the request cycle. Chip k of the
+  // window is unique-word chip (n - 16 - tau + k) mod 64. The rotate amount
+  // is kept in its own register, which follows every change of tau at the
+  // edge that makes it, so the rotate starts from a flop. The index is taken
+  // a cycle late, which only matters in the cycle after a sample arrives,
+  // when the slice is held for the request.
+  logic [5:0] chip_phase [2];
+  logic       tau_step;
+  logic       tau_up;
+  logic       tau_down;
+
+  assign tau_step = u_valid & ~load_seen & u_symbol & ~ended[u_path];
+  assign tau_up = (dll_wide > 10'sd0) && (dll_wide >= thr_wide);
+  assign tau_down = (dll_wide < 10'sd0) && (dll_wide <= -thr_wide);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_phase[0] <= 6'd48;
+      chip_phase[1] <= 6'd48;
+      chips[0] <= '0;
+      chips[1] <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        logic [5:0] base;
+        base = next_index[p] - 6'd16 - tau[p];
+        if (load[p]) begin
+          chip_phase[p] <= next_index[p] - 6'd16 - load_tau[p];
+        end else if (tau_step && (u_path == 1'(p)) && tau_up) begin
+          chip_phase[p] <= base - 6'd1;
+        end else if (tau_step && (u_path == 1'(p)) && tau_down) begin
+          chip_phase[p] <= base + 6'd1;
+        end else begin
+          chip_phase[p] <= base;
+        end
+        if (!raise[p] && !req_pend[p]) begin
+          chips[p] <= uw_twice[2*chip_phase[p] +: 32];
+        end
       end
     end
   end
