@@ -23,7 +23,7 @@ module acq_seq (
   output logic         win_enable,
   output logic         win_advance,
   output logic         win_issue,
-  output logic [1:0]   win_segment,
+  output logic [15:0]  win_segment,
   output logic [31:0]  win_chips,
 
   // tracking requests
@@ -65,6 +65,8 @@ module acq_seq (
   logic [1:0]   segment;
   logic         counting;
   logic         started;
+  logic [31:0]  segment_chips;
+  logic [1:0]   segment_next;
 
   logic         boundary;
   logic         track_go;
@@ -127,7 +129,7 @@ module acq_seq (
       if (search_go) begin
         issue_segment <= segment;
         issue_slot <= slot;
-        issue_chips <= win_chips;
+        issue_chips <= segment_chips;
         issue_phase <= phase_next;
       end
     end
@@ -138,10 +140,35 @@ module acq_seq (
   assign win_enable = search_busy & ((remaining != 14'd0) | in_offset);
   assign win_advance = search_go & last_segment;
   assign win_issue = search_go;
-  assign win_segment = segment;
-  assign win_chips = unique_word[32*segment +: 32];
+  assign win_chips = segment_chips;
+
+  // Segment copies for the window
+  // The window's segment select drives a mux on every operand bit, so it
+  // gets eight copies of the segment, one per two samples. The keep
+  // attribute stops synthesis from merging them back into one flop.
+  for (genvar copy = 0; copy < 8; copy++) begin : g_segment_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        win_segment[2*copy +: 2] <= '0;
+      end else begin
+        win_segment[2*copy +: 2] <= segment_next;
+      end
+    end
+  end
 
   // Search position
+  // The chips of the current segment are held in their own register, so
+  // the window's quarter turn does not wait for the segment decode.
+  always_comb begin
+    segment_next = segment;
+    if (cmd_search_start || cmd_search_stop) begin
+      segment_next = '0;
+    end else if (search_go) begin
+      segment_next = segment + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unique_word <= '0;
@@ -150,6 +177,7 @@ module acq_seq (
       in_offset <= 1'b0;
       slot <= '0;
       segment <= '0;
+      segment_chips <= '0;
     end else if (cmd_search_start) begin
       unique_word <= cfg_uw;
       steps <= cfg_hyp_step;
@@ -157,17 +185,20 @@ module acq_seq (
       in_offset <= 1'b0;
       slot <= '0;
       segment <= '0;
+      segment_chips <= cfg_uw[31:0];
     end else if (cmd_search_stop) begin
       remaining <= '0;
       in_offset <= 1'b0;
       slot <= '0;
       segment <= '0;
+      segment_chips <= unique_word[31:0];
     end else if (search_go) begin
       if (offset_go) begin
         remaining <= remaining - 14'd1;
       end
       in_offset <= ~last_segment;
       segment <= segment + 2'd1;
+      segment_chips <= unique_word[32*segment_next +: 32];
       if (segment == 2'd3) begin
         slot <= last_segment ? 2'd0 : slot + 2'd1;
       end

@@ -35,7 +35,8 @@ module acq_win (
   input  logic         win_enable,
   input  logic         win_advance,
   input  logic         win_issue,
-  input  logic [1:0]   win_segment,
+  // eight copies of the segment, copy c for samples 2c and 2c+1
+  input  logic [15:0]  win_segment,
   input  logic [31:0]  win_chips,
   output logic         win_ready,
   output logic [12:0]  win_offset,
@@ -230,7 +231,7 @@ module acq_win (
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       logic [15:0] value;
-      value = sample[16*int'(win_segment)+k];
+      value = sample[16*int'(win_segment[2*(k/2) +: 2])+k];
       segment_samples[18*k +: 18] = {value[15], value[15:8], value[7], value[7:0]};
     end
   end

@@ -337,7 +337,7 @@ module hopeite_acq (
   logic         win_enable;
   logic         win_advance;
   logic         win_issue;
-  logic [1:0]   win_segment;
+  logic [15:0]  win_segment;
   logic [31:0]  win_chips;
   logic         win_ready;
   logic [12:0]  win_offset;
