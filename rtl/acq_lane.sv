@@ -19,8 +19,8 @@ module acq_lane #(
   input  logic [7:0]   issue_phase,
   input  logic [287:0] search_turned,
 
-  // tracking issue
-  input  logic         issue_track,
+  // tracking issue, granted by the scheduler one cycle ahead
+  input  logic         track_grant,
   input  logic [287:0] track_samples,
   input  logic [31:0]  track_chips,
   input  logic [7:0]   track_phase,
@@ -53,6 +53,8 @@ module acq_lane #(
     return {((a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0])), inject, a ^ b ^ c};
   endfunction
 
+  logic [8:0]   track_select;
+  logic         issue_track;
   logic         issue_valid;
   logic [31:0]  issue_chip_set;
   logic [287:0] track_turned;
@@ -104,9 +106,30 @@ module acq_lane #(
     .turned  (track_turned)
   );
 
+  // Select copies
+  // The tracking select drives a mux on every operand bit, so the issue
+  // register keeps one copy of it per two samples and one for the control
+  // fields. The keep attribute stops synthesis from merging the copies.
+  for (genvar copy = 0; copy < 9; copy++) begin : g_select_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        track_select[copy] <= 1'b0;
+      end else begin
+        track_select[copy] <= track_grant;
+      end
+    end
+  end
+
+  assign issue_track = track_select[8];
   assign issue_valid = issue_search | issue_track;
-  assign issue_chip_set = issue_track ? track_chips : issue_chips;
-  assign issue_turned = issue_track ? track_turned : search_turned;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      issue_chip_set[2*k +: 2] = track_select[k/2] ? track_chips[2*k +: 2] : issue_chips[2*k +: 2];
+      issue_turned[18*k +: 18] = track_select[k/2] ? track_turned[18*k +: 18] : search_turned[18*k +: 18];
+    end
+  end
 
   // Issue register
   // The operands themselves are held in the correlator, after its first 3:2 level.

@@ -38,7 +38,6 @@ module acq_seq (
   output logic [1:0]   issue_slot,
   output logic [31:0]  issue_chips,
   output logic [31:0]  issue_phase,
-  output logic [3:0]   issue_track,
 
   // results to the peak detector
   output logic         result_valid,
@@ -113,19 +112,18 @@ module acq_seq (
   // Issue register
   // The decision is registered before it reaches the lanes, because the
   // segment select and the tracking request fan out across all four lanes.
-  // The window registers its turned segment at the same edge, and the
-  // tracking operands stay stable for that extra cycle.
+  // The tracking grant is registered in each lane, in copies beside the
+  // operand muxes. The window registers its turned segment at the same
+  // edge, and the tracking operands stay stable for that extra cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_search <= 1'b0;
-      issue_track <= '0;
       issue_segment <= '0;
       issue_slot <= '0;
       issue_chips <= '0;
       issue_phase <= '0;
     end else begin
       issue_search <= search_go;
-      issue_track <= {{2{trk_ack_ter}}, {2{trk_ack_sat}}};
       if (search_go) begin
         issue_segment <= segment;
         issue_slot <= slot;

@@ -322,7 +322,6 @@ module hopeite_acq (
   logic [1:0]   issue_slot;
   logic [31:0]  issue_chips;
   logic [31:0]  issue_phase;
-  logic [3:0]   issue_track;
   logic         result_valid;
   logic [12:0]  result_offset;
   logic [1:0]   result_slot;
@@ -403,7 +402,6 @@ module hopeite_acq (
     .issue_slot        (issue_slot),
     .issue_chips       (issue_chips),
     .issue_phase       (issue_phase),
-    .issue_track       (issue_track),
     .result_valid      (result_valid),
     .result_offset     (result_offset),
     .result_slot       (result_slot),
@@ -463,7 +461,7 @@ module hopeite_acq (
     .issue_chips    (issue_chips),
     .issue_phase    (issue_phase[7:0]),
     .search_turned  (win_turned),
-    .issue_track    (issue_track[0]),
+    .track_grant    (trk_ack_sat),
     .track_samples  (track_samples[0]),
     .track_chips    (track_chips[0]),
     .track_phase    (track_phase[0]),
@@ -485,7 +483,7 @@ module hopeite_acq (
     .issue_chips    (issue_chips),
     .issue_phase    (issue_phase[15:8]),
     .search_turned  (win_turned),
-    .issue_track    (issue_track[1]),
+    .track_grant    (trk_ack_sat),
     .track_samples  (track_samples[1]),
     .track_chips    (track_chips[1]),
     .track_phase    (track_phase[1]),
@@ -507,7 +505,7 @@ module hopeite_acq (
     .issue_chips    (issue_chips),
     .issue_phase    (issue_phase[23:16]),
     .search_turned  (win_turned),
-    .issue_track    (issue_track[2]),
+    .track_grant    (trk_ack_ter),
     .track_samples  (track_samples[2]),
     .track_chips    (track_chips[2]),
     .track_phase    (track_phase[2]),
@@ -529,7 +527,7 @@ module hopeite_acq (
     .issue_chips    (issue_chips),
     .issue_phase    (issue_phase[31:24]),
     .search_turned  (win_turned),
-    .issue_track    (issue_track[3]),
+    .track_grant    (trk_ack_ter),
     .track_samples  (track_samples[3]),
     .track_chips    (track_chips[3]),
     .track_phase    (track_phase[3]),
