@@ -72,6 +72,7 @@ module acq_seq (
   logic         offset_go;
   logic         search_go;
   logic         last_segment;
+  logic         offsets_left;
   logic         last_issue;
   logic         finished;
 
@@ -87,10 +88,9 @@ module acq_seq (
   // Issue decision
   assign boundary = ~in_offset | (segment == 2'd0);
   assign track_go = (trk_req_sat | trk_req_ter) & boundary;
-  assign offset_go = search_busy & ~in_offset & (remaining != 14'd0) & win_ready & ~park_stop;
+  assign offset_go = search_busy & ~in_offset & offsets_left & win_ready & ~park_stop;
   assign search_go = ~track_go & (in_offset | offset_go);
-  assign last_segment = (slot == 2'd2) & (segment == 2'd3);
-  assign last_issue = search_go & last_segment & (remaining == 14'd0);
+  assign last_issue = search_go & last_segment & ~offsets_left;
 
   assign trk_ack_sat = track_go & trk_req_sat;
   assign trk_ack_ter = track_go & trk_req_ter;
@@ -135,7 +135,7 @@ module acq_seq (
 
   // Window control
   // The window shifts at the edge that issues an offset's last segment.
-  assign win_enable = search_busy & ((remaining != 14'd0) | in_offset);
+  assign win_enable = search_busy & (offsets_left | in_offset);
   assign win_advance = search_go & last_segment;
   assign win_issue = search_go;
   assign win_chips = segment_chips;
@@ -156,8 +156,10 @@ module acq_seq (
   end
 
   // Search position
-  // The chips of the current segment are held in their own register, so
-  // the window's quarter turn does not wait for the segment decode.
+  // The chips of the current segment, the last-segment flag and the test
+  // for offsets left are kept in registers of their own, loaded with the
+  // position's next value, so the issue decision and the window's quarter
+  // turn start from flops.
   always_comb begin
     segment_next = segment;
     if (cmd_search_start || cmd_search_stop) begin
@@ -176,6 +178,8 @@ module acq_seq (
       slot <= '0;
       segment <= '0;
       segment_chips <= '0;
+      last_segment <= 1'b0;
+      offsets_left <= 1'b0;
     end else if (cmd_search_start) begin
       unique_word <= cfg_uw;
       steps <= cfg_hyp_step;
@@ -184,16 +188,22 @@ module acq_seq (
       slot <= '0;
       segment <= '0;
       segment_chips <= cfg_uw[31:0];
+      last_segment <= 1'b0;
+      offsets_left <= (cfg_search_count != 14'd0);
     end else if (cmd_search_stop) begin
       remaining <= '0;
       in_offset <= 1'b0;
       slot <= '0;
       segment <= '0;
       segment_chips <= unique_word[31:0];
+      last_segment <= 1'b0;
+      offsets_left <= 1'b0;
     end else if (search_go) begin
       if (offset_go) begin
         remaining <= remaining - 14'd1;
+        offsets_left <= (remaining != 14'd1);
       end
+      last_segment <= (slot == 2'd2) & (segment == 2'd2);
       in_offset <= ~last_segment;
       segment <= segment + 2'd1;
       segment_chips <= unique_word[32*segment_next +: 32];
@@ -205,7 +215,7 @@ module acq_seq (
 
   // Status
   // The search ends once its last result has left the lanes and the peak detector.
-  assign finished = search_busy & ~in_offset & (remaining == 14'd0) & ~(|stage_result) & ~peak_pending;
+  assign finished = search_busy & ~in_offset & ~offsets_left & ~(|stage_result) & ~peak_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -298,7 +308,7 @@ module acq_seq (
 
   // Park
   // The status pulse must have fallen before the clock may stop.
-  assign seq_idle = ~in_offset & ~(search_busy & (remaining == 14'd0)) & ~irq_search_done & win_idle;
+  assign seq_idle = ~in_offset & ~(search_busy & ~offsets_left) & ~irq_search_done & win_idle;
   assign lanes_idle = ~(|stage_busy) & ~stage_track[4];
 
 endmodule
