@@ -41,6 +41,9 @@ module acq_peak (
   logic [15:0]  threshold;
 
   logic [3:0]   batch_mask;
+  logic [3:0]   batch_next;
+  logic [3:0]   batch_pick;
+  logic         batch_any;
   logic [127:0] batch_sums;
   logic [12:0]  batch_offset;
   logic [1:0]   batch_slot;
@@ -69,28 +72,49 @@ module acq_peak (
   logic         beats_inserted;
   logic         insert_valid;
   logic [32:0]  insert_entry;
+  logic [32:0]  insert_key;
   logic [15:0]  greater;
   logic [4:0]   count;
 
   // Batch of four lane results
-  assign pick = batch_mask[0] ? 2'd0 : batch_mask[1] ? 2'd1 : batch_mask[2] ? 2'd2 : 2'd3;
-  assign picked_sum = batch_sums[32*pick +: 32];
+  // The place to take next is held one-hot in its own register, with a
+  // flag for a non-empty batch, so the select starts from flops.
+  always_comb begin
+    if (cmd_search_start || cmd_search_stop) begin
+      batch_next = 4'b0000;
+    end else if (result_valid) begin
+      batch_next = 4'b1111;
+    end else begin
+      batch_next = batch_mask & ~batch_pick;
+    end
+  end
+
+  assign pick = {batch_pick[3] | batch_pick[2], batch_pick[3] | batch_pick[1]};
+
+  always_comb begin
+    picked_sum = '0;
+    for (int k = 0; k < 4; k++) begin
+      picked_sum = picked_sum | (batch_sums[32*k +: 32] & {32{batch_pick[k]}});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       batch_mask <= '0;
+      batch_pick <= '0;
+      batch_any <= 1'b0;
       batch_sums <= '0;
       batch_offset <= '0;
       batch_slot <= '0;
-    end else if (cmd_search_start | cmd_search_stop) begin
-      batch_mask <= '0;
-    end else if (result_valid) begin
-      batch_mask <= 4'b1111;
-      batch_sums <= result_sums;
-      batch_offset <= result_offset;
-      batch_slot <= result_slot;
     end else begin
-      batch_mask <= batch_mask & ~(4'b0001 << pick);
+      batch_mask <= batch_next;
+      batch_pick <= batch_next & ~(batch_next - 4'd1);
+      batch_any <= |batch_next;
+      if (result_valid && !cmd_search_start && !cmd_search_stop) begin
+        batch_sums <= result_sums;
+        batch_offset <= result_offset;
+        batch_slot <= result_slot;
+      end
     end
   end
 
@@ -103,8 +127,8 @@ module acq_peak (
       abs_offset <= '0;
       abs_hypothesis <= '0;
     end else begin
-      abs_valid <= (|batch_mask) & ~cmd_search_start & ~cmd_search_stop;
-      if (|batch_mask) begin
+      abs_valid <= batch_any & ~cmd_search_start & ~cmd_search_stop;
+      if (batch_any) begin
         abs_i <= magnitude(picked_sum[31:16]);
         abs_q <= magnitude(picked_sum[15:0]);
         abs_offset <= batch_offset;
@@ -138,7 +162,7 @@ module acq_peak (
   // form a tail. Where the insert ahead takes place p, place p will hold its
   // key and every place below p will hold the entry now one above it.
   assign incoming_key = {incoming[32:17], ~incoming[16:0]};
-  assign beats_inserted = incoming_key > {insert_entry[32:17], ~insert_entry[16:0]};
+  assign beats_inserted = incoming_key > {insert_key[32:17], ~insert_key[16:0]};
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -166,6 +190,17 @@ module acq_peak (
       if (incoming_valid) begin
         insert_entry <= incoming;
       end
+    end
+  end
+
+  // The compare gets its own copy of the entry in flight, placed beside
+  // it, because the entry itself fans out to every list place.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_key <= '0;
+    end else if (incoming_valid) begin
+      insert_key <= incoming;
     end
   end
 
@@ -217,21 +252,28 @@ module acq_peak (
 
   // Copy read port
   // An empty place or an address past the list reads 0.
-  // The address is registered first, because it comes from the APB engine.
-  logic [4:0]  read_address;
+  // The address is registered first, because it comes from the APB engine,
+  // and we register it decoded, so the entry select starts from flops.
+  logic [15:0] read_select;
   logic        read_word;
   logic [32:0] read_entry;
   logic        read_valid;
 
-  assign read_entry = frozen[read_address[3:0]];
-  assign read_valid = ~read_address[4] & frozen_valid[read_address[3:0]];
+  always_comb begin
+    read_entry = '0;
+    for (int i = 0; i < 16; i++) begin
+      read_entry = read_entry | (frozen[i] & {33{read_select[i]}});
+    end
+  end
+
+  assign read_valid = |(read_select & frozen_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_address <= '0;
+      read_select <= '0;
       read_word <= 1'b0;
     end else begin
-      read_address <= cand_rd_addr;
+      read_select <= cand_rd_addr[4] ? 16'd0 : 16'd1 << cand_rd_addr[3:0];
       read_word <= cand_rd_word;
     end
   end
@@ -248,7 +290,7 @@ module acq_peak (
     end
   end
 
-  assign peak_pending = (|batch_mask) | abs_valid | incoming_valid | insert_valid;
+  assign peak_pending = batch_any | abs_valid | incoming_valid | insert_valid;
   assign peak_idle = ~peak_pending & ~irq_freeze_done;
 
 endmodule
