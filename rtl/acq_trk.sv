@@ -365,8 +365,25 @@ module acq_trk (
   logic [15:0]        phase_step;
   logic signed [17:0] freq_sum;
   logic [15:0]        freq_next;
-  logic signed [8:0]  dll_sum;
+  logic [7:0]         dll_plus;
+  logic [7:0]         dll_minus;
   logic [7:0]         dll_next;
+  logic               late_more;
+  logic               late_less;
+  logic [1:0]         step_plus;
+  logic [1:0]         step_minus;
+  logic [1:0]         step_same;
+  logic               tau_up;
+  logic               tau_down;
+
+  // Timing step of an integrator value, {up, down}, at full width
+  function automatic logic [1:0] timing_step(logic [7:0] value, logic [7:0] limit);
+    logic signed [9:0] wide;
+    logic signed [9:0] threshold;
+    wide = 10'(signed'(value));
+    threshold = 10'(limit);
+    return {(wide > 10'sd0) && (wide >= threshold), (wide < 10'sd0) && (wide <= -threshold)};
+  endfunction
 
   always_comb begin
     phase_step = freq_now;
@@ -390,27 +407,25 @@ module acq_trk (
       freq_next = freq_sum[15:0];
     end
 
-    dll_sum = 9'(signed'(dll_now));
-    if (late_energy > early_energy) begin
-      dll_sum = dll_sum + 9'sd1;
-    end else if (late_energy < early_energy) begin
-      dll_sum = dll_sum - 9'sd1;
-    end
-    if (dll_sum > 9'sd127) begin
-      dll_next = 8'h7F;
-    end else if (dll_sum < -9'sd128) begin
-      dll_next = 8'h80;
-    end else begin
-      dll_next = dll_sum[7:0];
-    end
   end
+
+  // Integrator and timing step
+  // The integrator moves by at most one, so the threshold test is made on
+  // all three outcomes beside the energy compare, which then picks one.
+  assign dll_plus = (dll_now == 8'h7F) ? 8'h7F : dll_now + 8'd1;
+  assign dll_minus = (dll_now == 8'h80) ? 8'h80 : dll_now - 8'd1;
+  assign step_plus = timing_step(dll_plus, cfg_dll_thr);
+  assign step_minus = timing_step(dll_minus, cfg_dll_thr);
+  assign step_same = timing_step(dll_now, cfg_dll_thr);
+  assign late_more = late_energy > early_energy;
+  assign late_less = late_energy < early_energy;
+  assign dll_next = late_more ? dll_plus : late_less ? dll_minus : dll_now;
+  assign {tau_up, tau_down} = late_more ? step_plus : late_less ? step_minus : step_same;
 
   // symbol end: timing in U, lock in S, the handover rule in H
   logic [1:0]        count_next;
   logic              lock_next;
   logic [5:0]        tau_next;
-  logic signed [9:0] dll_wide;
-  logic signed [9:0] thr_wide;
   logic              h_valid;
   logic              h_path;
   logic              other;
@@ -421,8 +436,6 @@ module acq_trk (
   logic              ho_target;
 
   assign other = ~h_path;
-  assign dll_wide = 10'(signed'(dll_next));
-  assign thr_wide = 10'(cfg_dll_thr);
 
   always_comb begin
     count_next = lock_count[s_path];
@@ -442,9 +455,9 @@ module acq_trk (
     end
 
     tau_next = tau[u_path];
-    if (dll_wide > 10'sd0 && dll_wide >= thr_wide) begin
+    if (tau_up) begin
       tau_next = tau[u_path] + 6'd1;
-    end else if (dll_wide < 10'sd0 && dll_wide <= -thr_wide) begin
+    end else if (tau_down) begin
       tau_next = tau[u_path] - 6'd1;
     end
 
@@ -476,12 +489,8 @@ module acq_trk (
   // when the slice is held for the request.
   logic [5:0] chip_phase [2];
   logic       tau_step;
-  logic       tau_up;
-  logic       tau_down;
 
   assign tau_step = u_valid & ~load_seen & u_symbol & ~ended[u_path];
-  assign tau_up = (dll_wide > 10'sd0) && (dll_wide >= thr_wide);
-  assign tau_down = (dll_wide < 10'sd0) && (dll_wide <= -thr_wide);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
