@@ -104,7 +104,6 @@ module acq_gcor (
 
   gcor_state_t state;
   logic [12:0] history;
-  logic [12:0] history_now;
   logic [15:0] sample_q;
   logic [12:0] sample_addr_q;
   logic        need_new;
@@ -113,7 +112,6 @@ module acq_gcor (
   logic        sum_now;
   logic        cordic_busy;
 
-  assign history_now = clear ? 13'd0 : history;
   assign accept = ring_sample_valid & active & ((state == IDLE) | sum_now | clear);
 
   // tap addresses: 0 is x(n-N), 1 is x(n-G), 2 is x(n-G-N)
@@ -289,11 +287,14 @@ module acq_gcor (
       need_new <= 1'b0;
       need_old <= 1'b0;
     end else if (accept) begin
+      // A sample in the cycle of a clear is the first of the new history,
+      // which the lengths never reach. The clear only picks the result, so
+      // the compares start from the history flops.
       sample_q <= ring_sample;
       sample_addr_q <= ring_sample_addr;
-      need_new <= history_now >= length_n;
-      need_old <= history_now >= length_ng;
-      history <= (history_now >= length_ng) ? length_ng : history_now + 13'd1;
+      need_new <= ~clear & (history >= length_n);
+      need_old <= ~clear & (history >= length_ng);
+      history <= clear ? 13'd1 : (history >= length_ng) ? length_ng : history + 13'd1;
       state <= FETCH;
     end else if (clear) begin
       history <= '0;
