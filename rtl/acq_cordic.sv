@@ -22,6 +22,7 @@ module acq_cordic (
   logic signed [W-1:0] y;
   logic [15:0]         z;
   logic [3:0]          step;
+  logic [3:0]          shift_step [4];
 
   logic signed [W-1:0] in_i;
   logic signed [W-1:0] in_q;
@@ -32,8 +33,35 @@ module acq_cordic (
 
   assign in_i = W'(signed'(value_i));
   assign in_q = W'(signed'(value_q));
-  assign x_shift = x >>> step;
-  assign y_shift = y >>> step;
+  // Shifts
+  // Each half of each shifter has its own copy of the step count, because
+  // one count would drive about 180 mux selects. The keep attribute stops
+  // synthesis from merging the copies.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_step_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_step[copy] <= '0;
+      end else if (!clear && start) begin
+        shift_step[copy] <= '0;
+      end else if (!clear && busy) begin
+        shift_step[copy] <= step + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    logic signed [W-1:0] x_low;
+    logic signed [W-1:0] x_high;
+    logic signed [W-1:0] y_low;
+    logic signed [W-1:0] y_high;
+    x_low = x >>> shift_step[0];
+    x_high = x >>> shift_step[1];
+    y_low = y >>> shift_step[2];
+    y_high = y >>> shift_step[3];
+    x_shift = {x_high[W-1:W/2], x_low[W/2-1:0]};
+    y_shift = {y_high[W-1:W/2], y_low[W/2-1:0]};
+  end
 
   // arctangent table, one turn is 65536
   always_comb begin
