@@ -483,36 +483,50 @@ module acq_trk (
   // The slice is taken from the index of the next sample while no request
   // is up, so that it leaves a flop in the request cycle. Chip k of the
   // window is unique-word chip (n - 16 - tau + k) mod 64. The rotate amount
-  // is kept in its own register, which follows every change of tau at the
-  // edge that makes it, so the rotate starts from a flop. The index is taken
-  // a cycle late, which only matters in the cycle after a sample arrives,
-  // when the slice is held for the request.
-  logic [5:0] chip_phase [2];
+  // is kept in registers of its own, which follow every change of tau at
+  // the edge that makes it, so the rotate starts from flops. The index is
+  // taken a cycle late, which only matters in the cycle after a sample
+  // arrives, when the slice is held for the request. Each quarter of the
+  // slice has its own kept copy of the amount, because one copy would drive
+  // several hundred mux selects.
+  logic [5:0] phase_next [2];
+  logic [5:0] chip_phase [2][4];
   logic       tau_step;
 
   assign tau_step = u_valid & ~load_seen & u_symbol & ~ended[u_path];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chip_phase[0] <= 6'd48;
-      chip_phase[1] <= 6'd48;
-      chips[0] <= '0;
-      chips[1] <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        logic [5:0] base;
-        base = next_index[p] - 6'd16 - tau[p];
-        if (load[p]) begin
-          chip_phase[p] <= next_index[p] - 6'd16 - load_tau[p];
-        end else if (tau_step && (u_path == 1'(p)) && tau_up) begin
-          chip_phase[p] <= base - 6'd1;
-        end else if (tau_step && (u_path == 1'(p)) && tau_down) begin
-          chip_phase[p] <= base + 6'd1;
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [5:0] base;
+      base = next_index[p] - 6'd16 - tau[p];
+      if (load[p]) begin
+        phase_next[p] = next_index[p] - 6'd16 - load_tau[p];
+      end else if (tau_step && (u_path == 1'(p)) && tau_up) begin
+        phase_next[p] = base - 6'd1;
+      end else if (tau_step && (u_path == 1'(p)) && tau_down) begin
+        phase_next[p] = base + 6'd1;
+      end else begin
+        phase_next[p] = base;
+      end
+    end
+  end
+
+  for (genvar path = 0; path < 2; path++) begin : g_slice
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          chip_phase[path][quarter] <= 6'd48;
         end else begin
-          chip_phase[p] <= base;
+          chip_phase[path][quarter] <= phase_next[path];
         end
-        if (!raise[p] && !req_pend[p]) begin
-          chips[p] <= uw_twice[2*chip_phase[p] +: 32];
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          chips[path][8*quarter +: 8] <= '0;
+        end else if (!raise[path] && !req_pend[path]) begin
+          chips[path][8*quarter +: 8] <= uw_twice[2*chip_phase[path][quarter] + 8*quarter +: 8];
         end
       end
     end
