@@ -26,9 +26,11 @@ module acq_seq (
   output logic [15:0]  win_segment,
   output logic [31:0]  win_chips,
 
-  // tracking requests
-  input  logic         trk_req_sat,
-  input  logic         trk_req_ter,
+  // tracking requests, raised by each accepted sample of a tracked path
+  input  logic         live_sat_valid,
+  input  logic         live_ter_valid,
+  input  logic         cfg_trk_sat_en,
+  input  logic         cfg_trk_ter_en,
   output logic         trk_ack_sat,
   output logic         trk_ack_ter,
 
@@ -67,6 +69,12 @@ module acq_seq (
   logic [31:0]  segment_chips;
   logic [1:0]   segment_next;
 
+  logic         raise_sat;
+  logic         raise_ter;
+  logic         pending_sat;
+  logic         pending_ter;
+  logic         trk_req_sat;
+  logic         trk_req_ter;
   logic         boundary;
   logic         track_go;
   logic         offset_go;
@@ -84,6 +92,33 @@ module acq_seq (
   logic [1:0]   stage_slot [4];
   logic [4:0]   stage_track;
   logic [31:0]  phase_next;
+
+  // Tracking requests
+  // We keep our own copy of the tracking controller's pending flags and
+  // raise requests straight from the live samples, so the decision does
+  // not wait for a round trip through the controller.
+  assign raise_sat = live_sat_valid & cfg_trk_sat_en;
+  assign raise_ter = live_ter_valid & cfg_trk_ter_en;
+  assign trk_req_sat = raise_sat | pending_sat;
+  assign trk_req_ter = raise_ter | pending_ter;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_sat <= 1'b0;
+      pending_ter <= 1'b0;
+    end else begin
+      if (trk_ack_sat) begin
+        pending_sat <= 1'b0;
+      end else if (raise_sat) begin
+        pending_sat <= 1'b1;
+      end
+      if (trk_ack_ter) begin
+        pending_ter <= 1'b0;
+      end else if (raise_ter) begin
+        pending_ter <= 1'b1;
+      end
+    end
+  end
 
   // Issue decision
   assign boundary = ~in_offset | (segment == 2'd0);

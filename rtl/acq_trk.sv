@@ -43,13 +43,11 @@ module acq_trk (
   input  logic [287:0] ter_window,
 
   // requests to the lanes
-  output logic         trk_req_sat,
   input  logic         trk_ack_sat,
   output logic [287:0] sat_early,
   output logic [287:0] sat_late,
   output logic [31:0]  sat_chips,
   output logic [7:0]   sat_phasor,
-  output logic         trk_req_ter,
   input  logic         trk_ack_ter,
   output logic [287:0] ter_early,
   output logic [287:0] ter_late,
@@ -173,13 +171,12 @@ module acq_trk (
   assign ter_chips = chips[1];
   assign ter_phasor = phase[1][15:8];
 
-  // requests, held until the scheduler takes them
+  // requests, held until the scheduler takes them, which keeps its own
+  // copy of the pending flags
   logic [1:0] ack;
   logic [1:0] symbol_end;
 
   assign raise = live_valid & track_en;
-  assign trk_req_sat = raise[0] | req_pend[0];
-  assign trk_req_ter = raise[1] | req_pend[1];
   assign ack = {trk_ack_ter, trk_ack_sat};
 
   always_ff @(posedge clk or negedge rst_n) begin

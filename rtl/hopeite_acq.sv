@@ -313,8 +313,6 @@ module hopeite_acq (
   );
 
   // scheduler and window signals
-  logic         trk_req_sat;
-  logic         trk_req_ter;
   logic         trk_ack_sat;
   logic         trk_ack_ter;
   logic         issue_search;
@@ -393,8 +391,10 @@ module hopeite_acq (
     .win_issue         (win_issue),
     .win_segment       (win_segment),
     .win_chips         (win_chips),
-    .trk_req_sat       (trk_req_sat),
-    .trk_req_ter       (trk_req_ter),
+    .live_sat_valid    (live_sat_valid),
+    .live_ter_valid    (live_ter_valid),
+    .cfg_trk_sat_en    (cfg_trk_sat_en),
+    .cfg_trk_ter_en    (cfg_trk_ter_en),
     .trk_ack_sat       (trk_ack_sat),
     .trk_ack_ter       (trk_ack_ter),
     .issue_search      (issue_search),
@@ -639,13 +639,11 @@ module hopeite_acq (
     .live_ter_index      (live_ter_index),
     .ter_next_index      (ter_count[5:0]),
     .ter_window          (ter_window),
-    .trk_req_sat         (trk_req_sat),
     .trk_ack_sat         (trk_ack_sat),
     .sat_early           (sat_early),
     .sat_late            (sat_late),
     .sat_chips           (sat_chips),
     .sat_phasor          (sat_phasor),
-    .trk_req_ter         (trk_req_ter),
     .trk_ack_ter         (trk_ack_ter),
     .ter_early           (ter_early),
     .ter_late            (ter_late),
