@@ -47,6 +47,7 @@ module acq_gcor (
   logic [12:0] length_n;
   logic [12:0] length_g;
   logic [12:0] length_ng;
+  logic [12:0] block_last;
 
   assign n_sel = cfg_gcor_n[1] ? 2'd2 : {1'b0, cfg_gcor_n[0]};
 
@@ -55,10 +56,12 @@ module acq_gcor (
       length_n <= 13'd1024;
       length_g <= 13'd32;
       length_ng <= 13'd1056;
+      block_last <= 13'd1055;
     end else begin
       length_n <= 13'd1024 << n_sel;
       length_g <= 13'd32 << (3'(n_sel) + 3'(cfg_gcor_g));
       length_ng <= (13'd1024 << n_sel) + (13'd32 << (3'(n_sel) + 3'(cfg_gcor_g)));
+      block_last <= (13'd1024 << n_sel) + (13'd32 << (3'(n_sel) + 3'(cfg_gcor_g))) - 13'd1;
     end
   end
 
@@ -410,7 +413,17 @@ module acq_gcor (
   logic [7:0]  peak_phase;
   logic [12:0] peak_pos;
 
-  assign better = (block_pos == 13'd0) | (metric_q > best_metric);
+  // The compare is registered, because the CORDIC runs for 13 cycles after
+  // metric_q is loaded, and nothing it looks at changes in the cycle
+  // before the result arrives.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      better <= 1'b0;
+    end else begin
+      better <= (block_pos == 13'd0) | (metric_q > best_metric);
+    end
+  end
+
   assign peak_metric = better ? metric_q : best_metric;
   assign peak_phase = better ? cordic_phase : best_phase;
   assign peak_pos = better ? block_pos : best_pos;
@@ -446,7 +459,7 @@ module acq_gcor (
         best_metric <= peak_metric;
         best_phase <= peak_phase;
         best_pos <= peak_pos;
-        if (block_pos == length_ng - 13'd1) begin
+        if (block_pos == block_last) begin
           block_pos <= '0;
           gcor_metric <= peak_metric;
           gcor_phase <= peak_phase;
