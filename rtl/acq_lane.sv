@@ -76,6 +76,8 @@ module acq_lane #(
   logic [13:0]  rotate_y_q;
   logic [14:0]  rotate_diff_digits;
   logic [14:0]  rotate_sum_digits;
+  logic [14:0]  rotate_diff_digits_q;
+  logic [14:0]  rotate_sum_digits_q;
   logic [22:0]  rotate_sum_i;
   logic [22:0]  rotate_carry_i;
   logic [22:0]  rotate_sum_q;
@@ -188,12 +190,28 @@ module acq_lane #(
     end
   end
 
+  // Digit copies for the Q output
+  // Every digit selects a partial product row in both outputs' trees, so
+  // the Q tree takes its own kept copy of the digits.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotate_diff_digits_q <= '0;
+      rotate_sum_digits_q <= '0;
+    end else if (correlate_valid) begin
+      rotate_diff_digits_q <= correlate_diff_digits;
+      rotate_sum_digits_q <= correlate_sum_digits;
+    end
+  end
+
   // Rotate, with the entry read beside it
   acq_rotator u_rotator (
     .sum_i              (rotate_y_i),
     .sum_q              (rotate_y_q),
     .diff_digits        (rotate_diff_digits),
     .sum_digits         (rotate_sum_digits),
+    .diff_digits_q      (rotate_diff_digits_q),
+    .sum_digits_q       (rotate_sum_digits_q),
     .rotated_i_sum      (rotate_sum_i),
     .rotated_i_carry    (rotate_carry_i),
     .rotated_q_sum      (rotate_sum_q),

@@ -9,9 +9,11 @@
 module acq_rotator (
   input  logic [13:0] sum_i,
   input  logic [13:0] sum_q,
-  // Booth digits of C - S and C + S
+  // Booth digits of C - S and C + S, and a copy of each for the Q output
   input  logic [14:0] diff_digits,
   input  logic [14:0] sum_digits,
+  input  logic [14:0] diff_digits_q,
+  input  logic [14:0] sum_digits_q,
   // 128 times the rotated value plus 64, as sum + carry modulo 2^23
   output logic [22:0] rotated_i_sum,
   output logic [22:0] rotated_i_carry,
@@ -109,11 +111,11 @@ module acq_rotator (
     for (int digit = 0; digit < 5; digit++) begin
       operand_i[digit] = partial(sum_i, diff_digits, digit, 1'b0);
       operand_i[5+digit] = partial(sum_q, sum_digits, digit, 1'b0);
-      operand_q[digit] = partial(sum_q, diff_digits, digit, 1'b0);
-      operand_q[5+digit] = partial(sum_i, sum_digits, digit, 1'b1);
+      operand_q[digit] = partial(sum_q, diff_digits_q, digit, 1'b0);
+      operand_q[5+digit] = partial(sum_i, sum_digits_q, digit, 1'b1);
     end
     operand_i[10] = constant_row(negative(diff_digits, 4, 1'b0), negative(sum_digits, 4, 1'b0));
-    operand_q[10] = constant_row(negative(diff_digits, 4, 1'b0), negative(sum_digits, 4, 1'b1));
+    operand_q[10] = constant_row(negative(diff_digits_q, 4, 1'b0), negative(sum_digits_q, 4, 1'b1));
   end
 
   assign pair_i = reduce(operand_i);
