@@ -263,8 +263,10 @@ units                  ``u_clk``              ``*_idle`` flags, used by the park
 ``u_apb_engine``       all                    configuration copy ``cfg_*``, one-cycle commands ``cmd_*``, read address ``rd_addr``
 units                  ``u_apb_engine``       status flops, read port data (two cycles after ``rd_addr``), interrupt pulses ``irq_*``
 ``u_sin``              ``u_win``, ``u_ring``  accepted samples per stream with their index (``live_sat_*``, ``live_ter_*``)
+``u_sin``              ``u_seq``              ``live_sat_valid`` and ``live_ter_valid``, from which the scheduler raises tracking requests
 ``u_sin``              ``u_trk``              18-sample live window per stream and the index of its newest sample
-``u_trk``              ``u_seq``              tracking request per path, with the early and late samples, the chip slice and the phasor index
+``u_trk``              ``u_seq``, lanes       tracking operands per path: the early and late samples, the chip slice and the phasor index
+``u_seq``              ``u_trk``, lanes       tracking grant per path (``trk_ack_*``)
 ``u_hyp``              ``u_trk``              tracking read port, and a flag per path when its entries are written
 ``u_ring``             ``u_win``              replay word read (request, grant, data three cycles later), base word B
 ``u_ring``             ``u_gcor``             guard read (request, grant, data), new ring sample with its history clear
@@ -274,7 +276,7 @@ units                  ``u_apb_engine``       status flops, read port data (two 
 Lanes
 -----
 
-``LANES`` is 4. The scheduler's decision is registered before it reaches the lanes, together with the window's segment, already turned by its chips. A lane then has four stages: issue, correlate, rotate with the entry read beside it, and add. The accumulate loop is one cycle: the read register, the 16-bit saturating adder and the write-to-read bypass mux feed the read register again, because the next segment of a hypothesis is in the read stage while the previous one is in the add stage. No multicycle path is used.
+``LANES`` is 4. The scheduler's decision is registered before it reaches the lanes, together with the window's segment, already turned by its chips. The tracking grant is registered inside each lane, in nine copies: eight drive the operand select of two samples each, and one the control fields. The scheduler raises a tracking request itself from the live sample and the path's enable, and keeps its own copy of the pending flags, so the decision does not wait for the tracking controller. The window's segment select comes from eight copies of the segment register and its quarter turn from a register that holds the current segment's chips. A lane then has four stages: issue, correlate, rotate with the entry read beside it, and add. The accumulate loop is one cycle: the read register, the 16-bit saturating adder and the write-to-read bypass mux feed the read register again, because the next segment of a hypothesis is in the read stage while the previous one is in the add stage. No multicycle path is used.
 
 Hypothesis file
 ---------------
