@@ -42,9 +42,9 @@ module acq_cordic (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         shift_step[copy] <= '0;
-      end else if (!clear && start) begin
+      end else if (start) begin
         shift_step[copy] <= '0;
-      end else if (!clear && busy) begin
+      end else if (busy) begin
         shift_step[copy] <= step + 4'd1;
       end
     end
@@ -98,6 +98,12 @@ module acq_cordic (
         busy <= 1'b0;
       end else if (start) begin
         busy <= 1'b1;
+      end
+
+      // The datapath ignores a clear, which only stops the iteration. The
+      // values left behind are never used, because the next start reloads
+      // them, and the clear then stays off a wide fan-out.
+      if (start) begin
         step <= '0;
         if (in_i < 0) begin
           x <= -in_i;
@@ -118,7 +124,7 @@ module acq_cordic (
         end
         z <= z_next;
         step <= step + 4'd1;
-        if (step == 4'd11) begin
+        if (step == 4'd11 && !clear) begin
           busy <= 1'b0;
           done <= 1'b1;
           phase <= 8'((z_next + 16'd128) >> 8);
