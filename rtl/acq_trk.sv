@@ -359,7 +359,8 @@ module acq_trk (
   end
 
   // phase, frequency and integrator step
-  logic [15:0]        phase_step;
+  logic [15:0]        phase_base;
+  logic [15:0]        phase_stepped;
   logic signed [17:0] freq_sum;
   logic [15:0]        freq_next;
   logic [7:0]         dll_plus;
@@ -383,11 +384,14 @@ module acq_trk (
   endfunction
 
   always_comb begin
-    phase_step = freq_now;
+    // The three outcomes of the phase step are added beside the phase
+    // error, which then only picks one.
+    phase_base = phase_now + freq_now;
+    phase_stepped = phase_base;
     if (phase_error == 2'sd1) begin
-      phase_step = freq_now + (16'd1 << cfg_kp);
+      phase_stepped = phase_base + (16'd1 << cfg_kp);
     end else if (phase_error == -2'sd1) begin
-      phase_step = freq_now - (16'd1 << cfg_kp);
+      phase_stepped = phase_base - (16'd1 << cfg_kp);
     end
 
     freq_sum = 18'(signed'(freq_now));
@@ -553,7 +557,7 @@ module acq_trk (
       // Timing steps here rather than with the symbol's lock, so the next
       // sample of the path takes its chips from the new tau.
       if (u_valid && !load_seen) begin
-        phase[u_path] <= phase_now + phase_step;
+        phase[u_path] <= phase_stepped;
         freq[u_path] <= freq_next;
         if (u_symbol && !ended[u_path]) begin
           tau[u_path] <= tau_next;
