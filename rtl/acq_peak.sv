@@ -62,7 +62,7 @@ module acq_peak (
   // smaller offset, then the smaller hypothesis.
   logic         incoming_valid;
   logic [32:0]  incoming;
-  logic [32:0]  incoming_key;
+  logic [32:0]  incoming_key [2];
   logic [15:0]  list_valid;
   logic [32:0]  list [16];
   logic [15:0]  frozen_valid;
@@ -157,16 +157,29 @@ module acq_peak (
     end
   end
 
+  // Key copies for the compare
+  // The new key meets all 16 places at once, so each half of the list
+  // compares against its own kept copy of it, loaded with the candidate.
+  for (genvar half = 0; half < 2; half++) begin : g_key_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        incoming_key[half] <= {16'd0, 17'h1FFFF};
+      end else if (abs_valid) begin
+        incoming_key[half] <= {energy, ~abs_offset, ~abs_hypothesis};
+      end
+    end
+  end
+
   // Compare
   // The list is sorted and filled from the top, so the entries a key beats
   // form a tail. Where the insert ahead takes place p, place p will hold its
   // key and every place below p will hold the entry now one above it.
-  assign incoming_key = {incoming[32:17], ~incoming[16:0]};
-  assign beats_inserted = incoming_key > {insert_key[32:17], ~insert_key[16:0]};
+  assign beats_inserted = incoming_key[0] > {insert_key[32:17], ~insert_key[16:0]};
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      beats[i] = ~list_valid[i] | (incoming_key > {list[i][32:17], ~list[i][16:0]});
+      beats[i] = ~list_valid[i] | (incoming_key[i/8] > {list[i][32:17], ~list[i][16:0]});
     end
     for (int i = 0; i < 16; i++) begin
       if (!greater[i]) begin
