@@ -75,7 +75,7 @@ module acq_seq (
   logic         pending_ter;
   logic         trk_req_sat;
   logic         trk_req_ter;
-  logic         boundary;
+  logic         in_hypothesis;
   logic         track_go;
   logic         offset_go;
   logic         search_go;
@@ -121,8 +121,7 @@ module acq_seq (
   end
 
   // Issue decision
-  assign boundary = ~in_offset | (segment == 2'd0);
-  assign track_go = (trk_req_sat | trk_req_ter) & boundary;
+  assign track_go = (trk_req_sat | trk_req_ter) & ~in_hypothesis;
   assign offset_go = search_busy & ~in_offset & offsets_left & win_ready & ~park_stop;
   assign search_go = ~track_go & (in_offset | offset_go);
   assign last_issue = search_go & last_segment & ~offsets_left;
@@ -191,10 +190,12 @@ module acq_seq (
   end
 
   // Search position
-  // The chips of the current segment, the last-segment flag and the test
-  // for offsets left are kept in registers of their own, loaded with the
-  // position's next value, so the issue decision and the window's quarter
-  // turn start from flops.
+  // The chips of the current segment, a flag for a hypothesis in progress, the
+  // last-segment flag and the test for offsets left are kept in registers
+  // of their own, loaded with the position's next value, so the issue
+  // decision and the window's quarter turn start from flops. A tracking
+  // cycle waits while a hypothesis is in progress, that is inside an
+  // offset and after its segment 0.
   always_comb begin
     segment_next = segment;
     if (cmd_search_start || cmd_search_stop) begin
@@ -213,6 +214,7 @@ module acq_seq (
       slot <= '0;
       segment <= '0;
       segment_chips <= '0;
+      in_hypothesis <= 1'b0;
       last_segment <= 1'b0;
       offsets_left <= 1'b0;
     end else if (cmd_search_start) begin
@@ -223,6 +225,7 @@ module acq_seq (
       slot <= '0;
       segment <= '0;
       segment_chips <= cfg_uw[31:0];
+      in_hypothesis <= 1'b0;
       last_segment <= 1'b0;
       offsets_left <= (cfg_search_count != 14'd0);
     end else if (cmd_search_stop) begin
@@ -231,6 +234,7 @@ module acq_seq (
       slot <= '0;
       segment <= '0;
       segment_chips <= unique_word[31:0];
+      in_hypothesis <= 1'b0;
       last_segment <= 1'b0;
       offsets_left <= 1'b0;
     end else if (search_go) begin
@@ -238,6 +242,7 @@ module acq_seq (
         remaining <= remaining - 14'd1;
         offsets_left <= (remaining != 14'd1);
       end
+      in_hypothesis <= (segment != 2'd3);
       last_segment <= (slot == 2'd2) & (segment == 2'd2);
       in_offset <= ~last_segment;
       segment <= segment + 2'd1;
