@@ -23,12 +23,14 @@ module acq_seq (
   output logic         win_enable,
   output logic         win_advance,
   output logic         win_issue,
-  output logic [1:0]   win_segment,
+  output logic [15:0]  win_segment,
   output logic [31:0]  win_chips,
 
-  // tracking requests
-  input  logic         trk_req_sat,
-  input  logic         trk_req_ter,
+  // tracking requests, raised by each accepted sample of a tracked path
+  input  logic         live_sat_valid,
+  input  logic         live_ter_valid,
+  input  logic         cfg_trk_sat_en,
+  input  logic         cfg_trk_ter_en,
   output logic         trk_ack_sat,
   output logic         trk_ack_ter,
 
@@ -38,7 +40,6 @@ module acq_seq (
   output logic [1:0]   issue_slot,
   output logic [31:0]  issue_chips,
   output logic [31:0]  issue_phase,
-  output logic [3:0]   issue_track,
 
   // results to the peak detector
   output logic         result_valid,
@@ -65,12 +66,21 @@ module acq_seq (
   logic [1:0]   segment;
   logic         counting;
   logic         started;
+  logic [31:0]  segment_chips;
+  logic [1:0]   segment_next;
 
-  logic         boundary;
+  logic         raise_sat;
+  logic         raise_ter;
+  logic         pending_sat;
+  logic         pending_ter;
+  logic         trk_req_sat;
+  logic         trk_req_ter;
+  logic         in_hypothesis;
   logic         track_go;
   logic         offset_go;
   logic         search_go;
   logic         last_segment;
+  logic         offsets_left;
   logic         last_issue;
   logic         finished;
 
@@ -83,13 +93,38 @@ module acq_seq (
   logic [4:0]   stage_track;
   logic [31:0]  phase_next;
 
+  // Tracking requests
+  // We keep our own copy of the tracking controller's pending flags and
+  // raise requests straight from the live samples, so the decision does
+  // not wait for a round trip through the controller.
+  assign raise_sat = live_sat_valid & cfg_trk_sat_en;
+  assign raise_ter = live_ter_valid & cfg_trk_ter_en;
+  assign trk_req_sat = raise_sat | pending_sat;
+  assign trk_req_ter = raise_ter | pending_ter;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_sat <= 1'b0;
+      pending_ter <= 1'b0;
+    end else begin
+      if (trk_ack_sat) begin
+        pending_sat <= 1'b0;
+      end else if (raise_sat) begin
+        pending_sat <= 1'b1;
+      end
+      if (trk_ack_ter) begin
+        pending_ter <= 1'b0;
+      end else if (raise_ter) begin
+        pending_ter <= 1'b1;
+      end
+    end
+  end
+
   // Issue decision
-  assign boundary = ~in_offset | (segment == 2'd0);
-  assign track_go = (trk_req_sat | trk_req_ter) & boundary;
-  assign offset_go = search_busy & ~in_offset & (remaining != 14'd0) & win_ready & ~park_stop;
+  assign track_go = (trk_req_sat | trk_req_ter) & ~in_hypothesis;
+  assign offset_go = search_busy & ~in_offset & offsets_left & win_ready & ~park_stop;
   assign search_go = ~track_go & (in_offset | offset_go);
-  assign last_segment = (slot == 2'd2) & (segment == 2'd3);
-  assign last_issue = search_go & last_segment & (remaining == 14'd0);
+  assign last_issue = search_go & last_segment & ~offsets_left;
 
   assign trk_ack_sat = track_go & trk_req_sat;
   assign trk_ack_ter = track_go & trk_req_ter;
@@ -111,23 +146,22 @@ module acq_seq (
   // Issue register
   // The decision is registered before it reaches the lanes, because the
   // segment select and the tracking request fan out across all four lanes.
-  // The window registers its turned segment at the same edge, and the
-  // tracking operands stay stable for that extra cycle.
+  // The tracking grant is registered in each lane, in copies beside the
+  // operand muxes. The window registers its turned segment at the same
+  // edge, and the tracking operands stay stable for that extra cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_search <= 1'b0;
-      issue_track <= '0;
       issue_segment <= '0;
       issue_slot <= '0;
       issue_chips <= '0;
       issue_phase <= '0;
     end else begin
       issue_search <= search_go;
-      issue_track <= {{2{trk_ack_ter}}, {2{trk_ack_sat}}};
       if (search_go) begin
         issue_segment <= segment;
         issue_slot <= slot;
-        issue_chips <= win_chips;
+        issue_chips <= segment_chips;
         issue_phase <= phase_next;
       end
     end
@@ -135,13 +169,42 @@ module acq_seq (
 
   // Window control
   // The window shifts at the edge that issues an offset's last segment.
-  assign win_enable = search_busy & ((remaining != 14'd0) | in_offset);
+  assign win_enable = search_busy & (offsets_left | in_offset);
   assign win_advance = search_go & last_segment;
   assign win_issue = search_go;
-  assign win_segment = segment;
-  assign win_chips = unique_word[32*segment +: 32];
+  assign win_chips = segment_chips;
+
+  // Segment copies for the window
+  // The window's segment select drives a mux on every operand bit, so it
+  // gets eight copies of the segment, one per two samples. The keep
+  // attribute stops synthesis from merging them back into one flop.
+  for (genvar copy = 0; copy < 8; copy++) begin : g_segment_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        win_segment[2*copy +: 2] <= '0;
+      end else begin
+        win_segment[2*copy +: 2] <= segment_next;
+      end
+    end
+  end
 
   // Search position
+  // The chips of the current segment, a flag for a hypothesis in progress, the
+  // last-segment flag and the test for offsets left are kept in registers
+  // of their own, loaded with the position's next value, so the issue
+  // decision and the window's quarter turn start from flops. A tracking
+  // cycle waits while a hypothesis is in progress, that is inside an
+  // offset and after its segment 0.
+  always_comb begin
+    segment_next = segment;
+    if (cmd_search_start || cmd_search_stop) begin
+      segment_next = '0;
+    end else if (search_go) begin
+      segment_next = segment + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unique_word <= '0;
@@ -150,6 +213,10 @@ module acq_seq (
       in_offset <= 1'b0;
       slot <= '0;
       segment <= '0;
+      segment_chips <= '0;
+      in_hypothesis <= 1'b0;
+      last_segment <= 1'b0;
+      offsets_left <= 1'b0;
     end else if (cmd_search_start) begin
       unique_word <= cfg_uw;
       steps <= cfg_hyp_step;
@@ -157,17 +224,29 @@ module acq_seq (
       in_offset <= 1'b0;
       slot <= '0;
       segment <= '0;
+      segment_chips <= cfg_uw[31:0];
+      in_hypothesis <= 1'b0;
+      last_segment <= 1'b0;
+      offsets_left <= (cfg_search_count != 14'd0);
     end else if (cmd_search_stop) begin
       remaining <= '0;
       in_offset <= 1'b0;
       slot <= '0;
       segment <= '0;
+      segment_chips <= unique_word[31:0];
+      in_hypothesis <= 1'b0;
+      last_segment <= 1'b0;
+      offsets_left <= 1'b0;
     end else if (search_go) begin
       if (offset_go) begin
         remaining <= remaining - 14'd1;
+        offsets_left <= (remaining != 14'd1);
       end
+      in_hypothesis <= (segment != 2'd3);
+      last_segment <= (slot == 2'd2) & (segment == 2'd2);
       in_offset <= ~last_segment;
       segment <= segment + 2'd1;
+      segment_chips <= unique_word[32*segment_next +: 32];
       if (segment == 2'd3) begin
         slot <= last_segment ? 2'd0 : slot + 2'd1;
       end
@@ -176,7 +255,7 @@ module acq_seq (
 
   // Status
   // The search ends once its last result has left the lanes and the peak detector.
-  assign finished = search_busy & ~in_offset & (remaining == 14'd0) & ~(|stage_result) & ~peak_pending;
+  assign finished = search_busy & ~in_offset & ~offsets_left & ~(|stage_result) & ~peak_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -269,7 +348,7 @@ module acq_seq (
 
   // Park
   // The status pulse must have fallen before the clock may stop.
-  assign seq_idle = ~in_offset & ~(search_busy & (remaining == 14'd0)) & ~irq_search_done & win_idle;
+  assign seq_idle = ~in_offset & ~(search_busy & ~offsets_left) & ~irq_search_done & win_idle;
   assign lanes_idle = ~(|stage_busy) & ~stage_track[4];
 
 endmodule

@@ -43,13 +43,11 @@ module acq_trk (
   input  logic [287:0] ter_window,
 
   // requests to the lanes
-  output logic         trk_req_sat,
   input  logic         trk_ack_sat,
   output logic [287:0] sat_early,
   output logic [287:0] sat_late,
   output logic [31:0]  sat_chips,
   output logic [7:0]   sat_phasor,
-  output logic         trk_req_ter,
   input  logic         trk_ack_ter,
   output logic [287:0] ter_early,
   output logic [287:0] ter_late,
@@ -164,22 +162,6 @@ module acq_trk (
     end
   end
 
-  // The chip slice is taken from the index of the next sample while no
-  // request is up, so that it leaves a flop in the request cycle. Chip k of
-  // the window is unique-word chip (n - 16 - tau + k) mod 64.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chips[0] <= '0;
-      chips[1] <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (!raise[p] && !req_pend[p]) begin
-          chips[p] <= uw_twice[2*6'(next_index[p] - 6'd16 - tau[p]) +: 32];
-        end
-      end
-    end
-  end
-
   assign sat_early = early[0];
   assign sat_late = late[0];
   assign sat_chips = chips[0];
@@ -189,13 +171,12 @@ module acq_trk (
   assign ter_chips = chips[1];
   assign ter_phasor = phase[1][15:8];
 
-  // requests, held until the scheduler takes them
+  // requests, held until the scheduler takes them, which keeps its own
+  // copy of the pending flags
   logic [1:0] ack;
   logic [1:0] symbol_end;
 
   assign raise = live_valid & track_en;
-  assign trk_req_sat = raise[0] | req_pend[0];
-  assign trk_req_ter = raise[1] | req_pend[1];
   assign ack = {trk_ack_ter, trk_ack_sat};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -378,18 +359,39 @@ module acq_trk (
   end
 
   // phase, frequency and integrator step
-  logic [15:0]        phase_step;
+  logic [15:0]        phase_base;
+  logic [15:0]        phase_stepped;
   logic signed [17:0] freq_sum;
   logic [15:0]        freq_next;
-  logic signed [8:0]  dll_sum;
+  logic [7:0]         dll_plus;
+  logic [7:0]         dll_minus;
   logic [7:0]         dll_next;
+  logic               late_more;
+  logic               late_less;
+  logic [1:0]         step_plus;
+  logic [1:0]         step_minus;
+  logic [1:0]         step_same;
+  logic               tau_up;
+  logic               tau_down;
+
+  // Timing step of an integrator value, {up, down}, at full width
+  function automatic logic [1:0] timing_step(logic [7:0] value, logic [7:0] limit);
+    logic signed [9:0] wide;
+    logic signed [9:0] threshold;
+    wide = 10'(signed'(value));
+    threshold = 10'(limit);
+    return {(wide > 10'sd0) && (wide >= threshold), (wide < 10'sd0) && (wide <= -threshold)};
+  endfunction
 
   always_comb begin
-    phase_step = freq_now;
+    // The three outcomes of the phase step are added beside the phase
+    // error, which then only picks one.
+    phase_base = phase_now + freq_now;
+    phase_stepped = phase_base;
     if (phase_error == 2'sd1) begin
-      phase_step = freq_now + (16'd1 << cfg_kp);
+      phase_stepped = phase_base + (16'd1 << cfg_kp);
     end else if (phase_error == -2'sd1) begin
-      phase_step = freq_now - (16'd1 << cfg_kp);
+      phase_stepped = phase_base - (16'd1 << cfg_kp);
     end
 
     freq_sum = 18'(signed'(freq_now));
@@ -406,27 +408,25 @@ module acq_trk (
       freq_next = freq_sum[15:0];
     end
 
-    dll_sum = 9'(signed'(dll_now));
-    if (late_energy > early_energy) begin
-      dll_sum = dll_sum + 9'sd1;
-    end else if (late_energy < early_energy) begin
-      dll_sum = dll_sum - 9'sd1;
-    end
-    if (dll_sum > 9'sd127) begin
-      dll_next = 8'h7F;
-    end else if (dll_sum < -9'sd128) begin
-      dll_next = 8'h80;
-    end else begin
-      dll_next = dll_sum[7:0];
-    end
   end
+
+  // Integrator and timing step
+  // The integrator moves by at most one, so the threshold test is made on
+  // all three outcomes beside the energy compare, which then picks one.
+  assign dll_plus = (dll_now == 8'h7F) ? 8'h7F : dll_now + 8'd1;
+  assign dll_minus = (dll_now == 8'h80) ? 8'h80 : dll_now - 8'd1;
+  assign step_plus = timing_step(dll_plus, cfg_dll_thr);
+  assign step_minus = timing_step(dll_minus, cfg_dll_thr);
+  assign step_same = timing_step(dll_now, cfg_dll_thr);
+  assign late_more = late_energy > early_energy;
+  assign late_less = late_energy < early_energy;
+  assign dll_next = late_more ? dll_plus : late_less ? dll_minus : dll_now;
+  assign {tau_up, tau_down} = late_more ? step_plus : late_less ? step_minus : step_same;
 
   // symbol end: timing in U, lock in S, the handover rule in H
   logic [1:0]        count_next;
   logic              lock_next;
   logic [5:0]        tau_next;
-  logic signed [9:0] dll_wide;
-  logic signed [9:0] thr_wide;
   logic              h_valid;
   logic              h_path;
   logic              other;
@@ -437,8 +437,6 @@ module acq_trk (
   logic              ho_target;
 
   assign other = ~h_path;
-  assign dll_wide = 10'(signed'(dll_next));
-  assign thr_wide = 10'(cfg_dll_thr);
 
   always_comb begin
     count_next = lock_count[s_path];
@@ -458,9 +456,9 @@ module acq_trk (
     end
 
     tau_next = tau[u_path];
-    if (dll_wide > 10'sd0 && dll_wide >= thr_wide) begin
+    if (tau_up) begin
       tau_next = tau[u_path] + 6'd1;
-    end else if (dll_wide < 10'sd0 && dll_wide <= -thr_wide) begin
+    end else if (tau_down) begin
       tau_next = tau[u_path] - 6'd1;
     end
 
@@ -478,6 +476,59 @@ module acq_trk (
       h_valid <= s_valid;
       if (s_valid) begin
         h_path <= s_path;
+      end
+    end
+  end
+
+  // Chip slice
+  // The slice is taken from the index of the next sample while no request
+  // is up, so that it leaves a flop in the request cycle. Chip k of the
+  // window is unique-word chip (n - 16 - tau + k) mod 64. The rotate amount
+  // is kept in registers of its own, which follow every change of tau at
+  // the edge that makes it, so the rotate starts from flops. The index is
+  // taken a cycle late, which only matters in the cycle after a sample
+  // arrives, when the slice is held for the request. Each quarter of the
+  // slice has its own kept copy of the amount, because one copy would drive
+  // several hundred mux selects.
+  logic [5:0] phase_next [2];
+  logic [5:0] chip_phase [2][4];
+  logic       tau_step;
+
+  assign tau_step = u_valid & ~load_seen & u_symbol & ~ended[u_path];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [5:0] base;
+      base = next_index[p] - 6'd16 - tau[p];
+      if (load[p]) begin
+        phase_next[p] = next_index[p] - 6'd16 - load_tau[p];
+      end else if (tau_step && (u_path == 1'(p)) && tau_up) begin
+        phase_next[p] = base - 6'd1;
+      end else if (tau_step && (u_path == 1'(p)) && tau_down) begin
+        phase_next[p] = base + 6'd1;
+      end else begin
+        phase_next[p] = base;
+      end
+    end
+  end
+
+  for (genvar path = 0; path < 2; path++) begin : g_slice
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          chip_phase[path][quarter] <= 6'd48;
+        end else begin
+          chip_phase[path][quarter] <= phase_next[path];
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          chips[path][8*quarter +: 8] <= '0;
+        end else if (!raise[path] && !req_pend[path]) begin
+          chips[path][8*quarter +: 8] <= uw_twice[2*chip_phase[path][quarter] + 8*quarter +: 8];
+        end
       end
     end
   end
@@ -506,7 +557,7 @@ module acq_trk (
       // Timing steps here rather than with the symbol's lock, so the next
       // sample of the path takes its chips from the new tau.
       if (u_valid && !load_seen) begin
-        phase[u_path] <= phase_now + phase_step;
+        phase[u_path] <= phase_stepped;
         freq[u_path] <= freq_next;
         if (u_symbol && !ended[u_path]) begin
           tau[u_path] <= tau_next;

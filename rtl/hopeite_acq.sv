@@ -313,8 +313,6 @@ module hopeite_acq (
   );
 
   // scheduler and window signals
-  logic         trk_req_sat;
-  logic         trk_req_ter;
   logic         trk_ack_sat;
   logic         trk_ack_ter;
   logic         issue_search;
@@ -322,7 +320,6 @@ module hopeite_acq (
   logic [1:0]   issue_slot;
   logic [31:0]  issue_chips;
   logic [31:0]  issue_phase;
-  logic [3:0]   issue_track;
   logic         result_valid;
   logic [12:0]  result_offset;
   logic [1:0]   result_slot;
@@ -337,7 +334,7 @@ module hopeite_acq (
   logic         win_enable;
   logic         win_advance;
   logic         win_issue;
-  logic [1:0]   win_segment;
+  logic [15:0]  win_segment;
   logic [31:0]  win_chips;
   logic         win_ready;
   logic [12:0]  win_offset;
@@ -394,8 +391,10 @@ module hopeite_acq (
     .win_issue         (win_issue),
     .win_segment       (win_segment),
     .win_chips         (win_chips),
-    .trk_req_sat       (trk_req_sat),
-    .trk_req_ter       (trk_req_ter),
+    .live_sat_valid    (live_sat_valid),
+    .live_ter_valid    (live_ter_valid),
+    .cfg_trk_sat_en    (cfg_trk_sat_en),
+    .cfg_trk_ter_en    (cfg_trk_ter_en),
     .trk_ack_sat       (trk_ack_sat),
     .trk_ack_ter       (trk_ack_ter),
     .issue_search      (issue_search),
@@ -403,7 +402,6 @@ module hopeite_acq (
     .issue_slot        (issue_slot),
     .issue_chips       (issue_chips),
     .issue_phase       (issue_phase),
-    .issue_track       (issue_track),
     .result_valid      (result_valid),
     .result_offset     (result_offset),
     .result_slot       (result_slot),
@@ -463,7 +461,7 @@ module hopeite_acq (
     .issue_chips    (issue_chips),
     .issue_phase    (issue_phase[7:0]),
     .search_turned  (win_turned),
-    .issue_track    (issue_track[0]),
+    .track_grant    (trk_ack_sat),
     .track_samples  (track_samples[0]),
     .track_chips    (track_chips[0]),
     .track_phase    (track_phase[0]),
@@ -485,7 +483,7 @@ module hopeite_acq (
     .issue_chips    (issue_chips),
     .issue_phase    (issue_phase[15:8]),
     .search_turned  (win_turned),
-    .issue_track    (issue_track[1]),
+    .track_grant    (trk_ack_sat),
     .track_samples  (track_samples[1]),
     .track_chips    (track_chips[1]),
     .track_phase    (track_phase[1]),
@@ -507,7 +505,7 @@ module hopeite_acq (
     .issue_chips    (issue_chips),
     .issue_phase    (issue_phase[23:16]),
     .search_turned  (win_turned),
-    .issue_track    (issue_track[2]),
+    .track_grant    (trk_ack_ter),
     .track_samples  (track_samples[2]),
     .track_chips    (track_chips[2]),
     .track_phase    (track_phase[2]),
@@ -529,7 +527,7 @@ module hopeite_acq (
     .issue_chips    (issue_chips),
     .issue_phase    (issue_phase[31:24]),
     .search_turned  (win_turned),
-    .issue_track    (issue_track[3]),
+    .track_grant    (trk_ack_ter),
     .track_samples  (track_samples[3]),
     .track_chips    (track_chips[3]),
     .track_phase    (track_phase[3]),
@@ -641,13 +639,11 @@ module hopeite_acq (
     .live_ter_index      (live_ter_index),
     .ter_next_index      (ter_count[5:0]),
     .ter_window          (ter_window),
-    .trk_req_sat         (trk_req_sat),
     .trk_ack_sat         (trk_ack_sat),
     .sat_early           (sat_early),
     .sat_late            (sat_late),
     .sat_chips           (sat_chips),
     .sat_phasor          (sat_phasor),
-    .trk_req_ter         (trk_req_ter),
     .trk_ack_ter         (trk_ack_ter),
     .ter_early           (ter_early),
     .ter_late            (ter_late),
