@@ -276,7 +276,9 @@ units                  ``u_apb_engine``       status flops, read port data (two 
 Lanes
 -----
 
-``LANES`` is 4. The scheduler's decision is registered before it reaches the lanes, together with the window's segment, already turned by its chips. The tracking grant is registered inside each lane, in nine copies: eight drive the operand select of two samples each, and one the control fields. The scheduler raises a tracking request itself from the live sample and the path's enable, and keeps its own copy of the pending flags, so the decision does not wait for the tracking controller. The window's segment select comes from eight copies of the segment register and its quarter turn from a register that holds the current segment's chips. A lane then has four stages: issue, correlate, rotate with the entry read beside it, and add. The accumulate loop is one cycle: the read register, the 16-bit saturating adder and the write-to-read bypass mux feed the read register again, because the next segment of a hypothesis is in the read stage while the previous one is in the add stage. No multicycle path is used.
+``LANES`` is 4. The first synthesis (run r01 of the run records, commit 8bb4179) gave 81,293 cells at four lanes, of which 72,187 are logic cells (buffers and tie cells left out) and 9,746 are flops. Each lane is about 8,550 cells, so even four lanes are about 2.4 times the plan's estimate of 33,000, and five or six lanes would only move further from it. Four is therefore both the smallest allowed value and the one nearest the estimate, and five and six were not built. At four lanes an offset takes 12 cycles (48/L), which the bench measures as ``search_offset_cycles``.
+
+The scheduler's decision is registered before it reaches the lanes, together with the window's segment, already turned by its chips. The tracking grant is registered inside each lane, in nine copies: eight drive the operand select of two samples each, and one the control fields. The scheduler raises a tracking request itself from the live sample and the path's enable, and keeps its own copy of the pending flags, so the decision does not wait for the tracking controller. The window's segment select comes from eight copies of the segment register and its quarter turn from a register that holds the current segment's chips. A lane then has four stages: issue, correlate, rotate with the entry read beside it, and add. The accumulate loop is one cycle: the read register, the 16-bit saturating adder and the write-to-read bypass mux feed the read register again, because the next segment of a hypothesis is in the read stage while the previous one is in the add stage. No multicycle path is used.
 
 Hypothesis file
 ---------------
@@ -288,7 +290,11 @@ Floorplan
 
 The plan's estimate, which the first synthesis replaces, is 5,500 flops and 27,500 other cells, about 0.75 to 0.78 mm2 of standard cells beside 0.745 mm2 of SRAM (eight macros of 784.48 by 118.78 um). At 52% utilization the core is about 2.94 mm2, about 2,170 by 1,356 um at 1.6:1.
 
+Until RTL freeze the outline follows the synthesized area at 52% utilization and 1.6:1. The first placement (run r01) gave a die of 2,562.24 by 1,614.06 um and a core of 2,542 by 1,591 um, larger than the plan's estimate because the design has about 2.4 times the estimated cells.
+
 The SRAMs stand in the south-east as 2 columns by 4 rows, all signal pins on one long edge, facing channels: row 1 (R0) faces a channel of about 70 um along the south core edge, rows 2 (MX) and 3 (R0) face a middle channel of about 80 um, and row 4 (MX) faces the logic region. A strip of about 500 um west of the SRAMs holds the ring control, the guard correlator and the BIST registers, with the ``bist_`` and ``scan_`` pins on the south edge below it. Above the SRAMs the logic runs west to east in data-flow order: stream inputs at the west pins, the window, the lanes around the hypothesis file with two lanes on each side, then the peak detector and the tracking controller at the east pins. The APB registers are along the north edge.
+
+No vertical layer is free over an SRAM row, so no signal may cross one. Three rules keep the ring's wiring in the channels. Every input bus shared by banks in more than one channel (address, write data, the BIST buses) gets one buffer per channel, fixed at the channel's west mouth, and only the trunk between the mouths runs north-south, in the strip. Each bank's capture register is fixed beside its read data pin. The bank select is a one-hot register per bank, and the gated capture registers are ORed within each channel, so one 64-bit read bus leaves each channel and the final OR and the read data register sit in the strip.
 
 Signals use Metal1 to Metal5. The grid uses Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps, which carry the block's supply pins. Because Metal1 and Metal5 both run horizontally, the followpins join TopMetal1 by stacked vias. The Metal5 straps cross the SRAM rows to pick up the macros' Metal4 supply pins. TopMetal2 belongs to the chip.
 
