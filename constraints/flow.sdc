@@ -17,9 +17,9 @@ source $constraints_dir/ports.sdc
 source $constraints_dir/crossings.sdc
 
 # scan_en changes only between shift and capture, and the tester drives it
-# at the shift clock (25 MHz). Held to one acq_clk cycle, its 9,746 scan
-# enable pins took the whole setup repair, so setup from scan_en gets four
-# cycles here and hold stays at one. The shift mode's constraints time the
-# same paths at sign-off at their real period, with no exception.
-set_multicycle_path -setup 4 -from [get_ports scan_en]
-set_multicycle_path -hold 3 -from [get_ports scan_en]
+# at the shift clock (25 MHz). Timed at acq_clk, and against pclk through
+# the crossing's maximum delay, its 9,976 scan-enable pins took the whole
+# setup repair, so the implementation leaves its setup out. Hold from it
+# is still repaired. Sign-off's shift mode times the same paths at their
+# real period with no exception, and func and bist hold it at 0.
+set_false_path -setup -from [get_ports scan_en]

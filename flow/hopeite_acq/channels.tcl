@@ -100,11 +100,13 @@ set rows_by_y [dict create]
 foreach row [$block getRows] {
   dict set rows_by_y [[$row getBBox] yMin] $row
 }
+set ::channel_rows_by_y $rows_by_y
 set row_ys [lsort -integer [dict keys $rows_by_y]]
 set row_step [expr {round($plan::row * $dbu)}]
 set site_step [expr {round($plan::site * $dbu)}]
+set ::channel_site_step $site_step
 set core_x0 [$core_box xMin]
-set occupied [dict create]
+set ::channel_occupied [dict create]
 
 proc is_flop {inst} {
   return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
@@ -123,17 +125,68 @@ proc free_at {occupied y x1 x2} {
   return 1
 }
 
+proc fix_near {cell x candidates} {
+  set width [[$cell getMaster] getWidth]
+  for {set shift 0} {$shift < 400} {incr shift} {
+    foreach y $candidates {
+      set x1 [expr {$x + $shift * $::channel_site_step}]
+      if { [free_at $::channel_occupied $y $x1 [expr {$x1 + $width}]] } {
+        dict lappend ::channel_occupied $y [list $x1 [expr {$x1 + $width}]]
+        $cell setOrient [[dict get $::channel_rows_by_y $y] getOrient]
+        $cell setLocation $x1 $y
+        $cell setPlacementStatus FIRM
+        if { [$cell getGroup] ne "NULL" } {
+          [$cell getGroup] removeInst $cell
+        }
+        return
+      }
+    }
+  }
+  utl::error FLW 927 "No place for [$cell getName]"
+}
+
+# The select gates behind the capture registers, up to each channel's
+# kept bus, are fixed beside the register that reaches them first
+proc select_cone {capture} {
+  set cone {}
+  set frontier [list $capture]
+  for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+          continue
+        }
+        set name [$net getName]
+        if { [regexp {(south|middle|north)_data} $name] && ![string match *middle_east_data* $name] } {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set other [$load getInst]
+          if { [is_flop $other] || [[$other getMaster] isBlock] || [$other getPlacementStatus] eq "FIRM" || $other in $cone } {
+            continue
+          }
+          lappend cone $other
+          lappend next $other
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cone
+}
+
 set fixed 0
+set cone_cells 0
 foreach bank $banks {
   set inst [lindex $bank 1]
   set box [$inst getBBox]
   set facing_south [expr {[$inst getOrient] eq "R0"}]
   if { $facing_south } {
     set first [expr {[$box yMin] - round($plan::pin_halo * $dbu) - $row_step}]
-    set step [expr {-$row_step}]
   } else {
     set first [expr {[$box yMax] + round($plan::pin_halo * $dbu)}]
-    set step $row_step
   }
   set candidates {}
   foreach y $row_ys {
@@ -144,8 +197,8 @@ foreach bank $banks {
   if { $facing_south } {
     set candidates [lsort -integer -decreasing $candidates]
   }
-  set candidates [lrange $candidates 0 3]
 
+  set captures {}
   foreach iterm [$inst getITerms] {
     if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
       continue
@@ -174,28 +227,17 @@ foreach bank $banks {
     set width [[$capture getMaster] getWidth]
     set x [expr {$core_x0 + (($pin_x - $width / 2 - $core_x0) / $site_step) * $site_step}]
     set x [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
-    set placed 0
-    for {set shift 0} {!$placed && $shift < 200} {incr shift} {
-      foreach y $candidates {
-        set x1 [expr {$x + $shift * $site_step}]
-        if { [free_at $occupied $y $x1 [expr {$x1 + $width}]] } {
-          dict lappend occupied $y [list $x1 [expr {$x1 + $width}]]
-          $capture setOrient [[dict get $rows_by_y $y] getOrient]
-          $capture setLocation $x1 $y
-          $capture setPlacementStatus FIRM
-          if { [$capture getGroup] ne "NULL" } {
-            [$capture getGroup] removeInst $capture
-          }
-          set placed 1
-          incr fixed
-          break
-        }
-      }
-    }
-    if { !$placed } {
-      utl::error FLW 927 "No place for [$capture getName]"
+    fix_near $capture $x [lrange $candidates 0 3]
+    lappend captures $capture
+    incr fixed
+  }
+
+  foreach capture $captures {
+    set x [lindex [$capture getLocation] 0]
+    foreach cell [select_cone $capture] {
+      fix_near $cell $x [lrange $candidates 0 7]
+      incr cone_cells
     }
   }
 }
-utl::info FLW 925 "Capture registers fixed beside their pins: $fixed"
-
+utl::info FLW 925 "Capture registers fixed beside their pins: $fixed, with $cone_cells select cells"

@@ -60,13 +60,21 @@ set east_left [lindex $slots 1 0]
 blockage $block $dbu $west_right [lindex $slots 0 1] $east_left [expr {[lindex $slots 6 1] + $height}]
 
 lassign $core llx lly urx ury
-# The ring and the guard correlator stay in the west strip, the channels
-# and the band above row 4. Nets between the channels and the logic
-# region then leave through the west end of the channels.
+# The ring and the guard correlator stay in the west strip and the band
+# above row 4. The south and middle channels, which SRAM rows close in,
+# get soft blockages: global placement leaves them to the fixed capture
+# registers and select cells, and the resizer's buffers on the channel
+# buses may still be legalized there.
 set west [lindex $slots 0 0]
 set row2_top [expr {[lindex $slots 2 1] + $height}]
 set row3 [lindex $slots 4 1]
 set row4_top [expr {[lindex $slots 6 1] + $height}]
+foreach {y1 y2} [list $lly [expr {[lindex $slots 0 1] - $pin_halo}] [expr {$row2_top + $pin_halo}] [expr {$row3 - $pin_halo}]] {
+  set soft [odb::dbBlockage_create $block [expr {round(($west - $halo) * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($urx * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $soft setSoft
+}
+
 set region [odb::dbRegion_create $block strip]
 $region setRegionType INCLUSIVE
 proc region_box {region dbu x1 y1 x2 y2} {
@@ -74,8 +82,6 @@ proc region_box {region dbu x1 y1 x2 y2} {
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 region_box $region $dbu $llx $lly [expr {$west - $halo}] [expr {$row4_top + $plan::row4_band}]
-region_box $region $dbu [expr {$west - $halo}] $lly $urx [expr {[lindex $slots 0 1] - $pin_halo}]
-region_box $region $dbu [expr {$west - $halo}] [expr {$row2_top + $pin_halo}] $urx [expr {$row3 - $pin_halo}]
 region_box $region $dbu [expr {$west - $halo}] [expr {$row4_top + $pin_halo}] $urx [expr {$row4_top + $plan::row4_band}]
 set group [odb::dbGroup_create $region strip_cells]
 set members 0
@@ -89,4 +95,4 @@ foreach inst [$block getInsts] {
     incr members
   }
 }
-utl::info FLW 922 "Cells held in the west strip and channels: $members"
+utl::info FLW 922 "Cells held in the west strip and the band above row 4: $members"

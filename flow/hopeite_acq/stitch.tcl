@@ -276,6 +276,60 @@ proc stitch::snake {items} {
   return [lmap item $keyed {lrange $item 2 end}]
 }
 
+# The south and middle channels are closed in by SRAM rows, over which no
+# vertical layer is free. Their flops are taken out of the stripes and
+# walked out along one half of the channel and back along the other, so
+# the chain enters and leaves at the west mouth.
+proc stitch::channel_split {items} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  if { [llength $boxes] == 0 } {
+    return [list $items {} {}]
+  }
+  set west [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set bottoms [lsort -integer -unique [lmap box $boxes {$box yMin}]]
+  set tops [lsort -integer -unique [lmap box $boxes {$box yMax}]]
+  set open {}
+  set south {}
+  set middle {}
+  foreach item $items {
+    lassign $item x y
+    if { $x < $west - 20000 } {
+      lappend open $item
+    } elseif { $y < [lindex $bottoms 0] } {
+      lappend south $item
+    } elseif { $y > [lindex $tops 1] && $y < [lindex $bottoms 2] } {
+      lappend middle $item
+    } else {
+      lappend open $item
+    }
+  }
+  return [list $open [out_and_back $south] [out_and_back $middle]]
+}
+
+proc stitch::out_and_back {items} {
+  if { [llength $items] < 2 } {
+    return $items
+  }
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set middle [lindex $ys [expr {[llength $ys] / 2}]]
+  set out {}
+  set back {}
+  foreach item $items {
+    if { [lindex $item 1] < $middle } {
+      lappend out $item
+    } else {
+      lappend back $item
+    }
+  }
+  return [concat [lsort -integer -index 0 $out] [lsort -integer -decreasing -index 0 $back]]
+}
+
 proc stitch::first_stage {inst} {
   variable first_stage_patterns
   foreach pattern $first_stage_patterns {
@@ -355,13 +409,21 @@ proc stitch::run {{report ""}} {
     if { $count < $parts } {
       fail "$count flops on $root for [llength $ids] chains"
     }
+    lassign [channel_split $items] items south middle
     set items [lsort -integer -index 0 $items]
-    # Stripes go west to east to the chains in the order of their pins
+    # Stripes go west to east to the chains in the order of their pins, and
+    # the two westmost chains take the channels first
     set ids [lmap entry [lsort -real -index 1 [lmap id $ids {list $id [pin_x $id]}]] {lindex $entry 0}]
+    set channels [list $south $middle]
     set start 0
     for {set part 0} {$part < $parts} {incr part} {
       set size [expr {$count / $parts + ($part < $count % $parts ? 1 : 0)}]
-      set order [snake [lrange $items $start [expr {$start + $size - 1}]]]
+      set channel [expr {$part < [llength $channels] ? [lindex $channels $part] : {}}]
+      if { $part == $parts - 1 } {
+        set size [expr {[llength $items] - $start + [llength $channel]}]
+      }
+      set size [expr {max(0, $size - [llength $channel])}]
+      set order [concat $channel [snake [lrange $items $start [expr {$start + $size - 1}]]]]
       incr start $size
       # No chain ends on a synchronizer's first stage
       set last [expr {[llength $order] - 1}]
