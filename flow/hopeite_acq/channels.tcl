@@ -48,6 +48,9 @@ set net_groups [dict create]
 foreach bank $banks {
   set name [lindex $bank 0]
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if { [string match *CLK [get_property $pin lib_pin_name]] } {
+      continue
+    }
     set net [get_nets -quiet -of_objects $pin]
     if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" } {
       continue
@@ -145,12 +148,15 @@ proc fix_near {cell x candidates} {
   utl::error FLW 927 "No place for [$cell getName]"
 }
 
-# The select gates behind the capture registers, up to each channel's
-# kept bus, are fixed beside the register that reaches them first
-proc select_cone {capture} {
-  set cone {}
+# The select gates behind the capture registers are fixed beside the
+# register that reaches them first, but only those that registers of one
+# channel alone reach. The kept buses are no clean boundary, because
+# synthesis folds their inversions into the final select, which is left
+# to the placer in the strip.
+proc forward_cells {capture} {
+  set cells {}
   set frontier [list $capture]
-  for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach cell $frontier {
       foreach iterm [$cell getITerms] {
@@ -158,27 +164,24 @@ proc select_cone {capture} {
         if { ![$iterm isOutputSignal] || $net eq "NULL" } {
           continue
         }
-        set name [$net getName]
-        if { [regexp {(south|middle|north)_data} $name] && ![string match *middle_east_data* $name] } {
-          continue
-        }
         foreach load [$net getITerms] {
           set other [$load getInst]
-          if { [is_flop $other] || [[$other getMaster] isBlock] || [$other getPlacementStatus] eq "FIRM" || $other in $cone } {
+          if { [is_flop $other] || [[$other getMaster] isBlock] || $other in $cells } {
             continue
           }
-          lappend cone $other
+          lappend cells $other
           lappend next $other
         }
       }
     }
     set frontier $next
   }
-  return $cone
+  return $cells
 }
 
 set fixed 0
 set cone_cells 0
+set bank_captures [dict create]
 foreach bank $banks {
   set inst [lindex $bank 1]
   set box [$inst getBBox]
@@ -232,11 +235,56 @@ foreach bank $banks {
     incr fixed
   }
 
+  dict set bank_captures [lindex $bank 0] [list $captures $candidates]
+}
+
+set reach [dict create]
+foreach bank $banks {
+  set channel [dict get $bank_channel [lindex $bank 0]]
+  foreach capture [lindex [dict get $bank_captures [lindex $bank 0]] 0] {
+    foreach cell [forward_cells $capture] {
+      set name [$cell getName]
+      if { ![dict exists $reach $name] || $channel ni [dict get $reach $name] } {
+        dict lappend reach $name $channel
+      }
+    }
+  }
+}
+
+foreach bank $banks {
+  lassign [dict get $bank_captures [lindex $bank 0]] captures candidates
   foreach capture $captures {
     set x [lindex [$capture getLocation] 0]
-    foreach cell [select_cone $capture] {
+    foreach cell [forward_cells $capture] {
+      if { [$cell getPlacementStatus] eq "FIRM" || [llength [dict get $reach [$cell getName]]] > 1 } {
+        continue
+      }
       fix_near $cell $x [lrange $candidates 0 7]
       incr cone_cells
+      # The one-hot select register that gates this bank
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if { [$iterm isInputSignal] && $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+          set driver [[$net getFirstOutput] getInst]
+          set chain {}
+          while { [regexp {^sg13g2_(inv|buf)_} [[$driver getMaster] getName]] && [llength $chain] < 3 } {
+            lappend chain $driver
+            set input [[lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+            if { $input eq "NULL" || [$input getFirstOutput] eq "NULL" } {
+              break
+            }
+            set driver [[$input getFirstOutput] getInst]
+          }
+          if { [string match *sel_hot* [$driver getName]] } {
+            foreach cell [concat $chain [list $driver]] {
+              if { [$cell getPlacementStatus] ne "FIRM" } {
+                fix_near $cell $x [lrange $candidates 0 7]
+                incr cone_cells
+              }
+            }
+          }
+        }
+      }
     }
   }
 }

@@ -4,6 +4,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# The tree builder balanced the register tree against the SRAMs' clock
+# insertion delay with chains of over 20 delay buffers, up to 13.5 ns of
+# latency. CTS_ARGS replaces the settings above, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list "$(CTS_BUF_LIST)"
 
 # Port budgets follow the built tree, so timing repair waits for the SDC
 # to be read again with clock_tree_built set (clock.tcl)
