@@ -294,7 +294,7 @@ Until RTL freeze the outline follows the synthesized area at 52% utilization and
 
 The SRAMs stand in the south-east as 2 columns by 4 rows, all signal pins on one long edge, facing channels: row 1 (R0) faces a channel of about 70 um along the south core edge, rows 2 (MX) and 3 (R0) face a middle channel of about 80 um, and row 4 (MX) faces the logic region. A strip of about 500 um west of the SRAMs holds the ring control, the guard correlator and the BIST registers, with the ``bist_`` and ``scan_`` pins on the south edge below it. Above the SRAMs the logic runs west to east in data-flow order: stream inputs at the west pins, the window, the lanes around the hypothesis file with two lanes on each side, then the peak detector and the tracking controller at the east pins. The APB registers are along the north edge.
 
-No vertical layer is free over an SRAM row, so no signal may cross one. Three rules keep the ring's wiring in the channels. Every input bus shared by banks in more than one channel (address, write data, the BIST buses) gets one buffer per channel, fixed at the channel's west mouth, and only the trunk between the mouths runs north-south, in the strip. Each bank's capture register is fixed beside its read data pin. The bank select is a one-hot register per bank, and the gated capture registers are ORed within each channel, so one 64-bit read bus leaves each channel and the final OR and the read data register sit in the strip.
+No vertical layer is free over an SRAM row, so no signal may cross one. Three rules keep the ring's wiring in the channels. Every input bus shared by banks in more than one channel (address, write data, the BIST buses) gets one buffer per channel, fixed at the channel's west mouth, and only the trunk between the mouths runs north-south, in the strip. Each bank's capture register is fixed beside its read data pin, with the select gates that only its own channel's registers reach and the one-hot select register that gates them. The gated capture registers are ORed within each channel, so one 64-bit read bus leaves each channel, and the final OR and the read data register sit in the strip. Soft blockages keep the placer out of the south and middle channels, where only those fixed cells and the buffers of the channel buses stand, and each scan chain that enters a closed channel walks it out and back from its west mouth.
 
 Signals use Metal1 to Metal5. The grid uses Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps, which carry the block's supply pins. Because Metal1 and Metal5 both run horizontally, the followpins join TopMetal1 by stacked vias. The Metal5 straps cross the SRAM rows to pick up the macros' Metal4 supply pins. TopMetal2 belongs to the chip.
 

@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is a layout run that decided something. Slack is at the slow corner (setup) and the fast corner (hold) with the flow's constraints, derates and uncertainty, read by the flow's own report after the stage named. Overflow is the global router's total. Area is standard cells without fill.
+
+====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
+run   commit   stage reached          setup WNS   setup TNS  hold WNS    overflow  DRC    cell area     cells
+====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
+r01   8bb4179  placement (CI)         -1.099 ns   -429.3 ns  -0.158 ns   (a)       none   1.254 mm2     81,293
+r02   (b)      global route, failed   -2.83 ns    (c)        (c)         29,641    none   (c)           (c)
+r03   8bb4179  placement, GR probe    -0.998 ns   -369.5 ns  -0.158 ns   21,433    none   1.254 mm2     81,263
+r04   (d)      placement, GR probe    -0.737 ns   -162.5 ns  +0.076 ns   11,464    none   (c)           (c)
+r05   9b44cce  clock tree, stopped    -0.965 ns   -220.5 ns  +0.051 ns   14,716    none   (c)           (c)
+r06   6c21051  clock tree, stopped    -0.820 ns   -77.1 ns   +0.052 ns   10,895    none   1.331 mm2     87,891
+r07   5ac7725  placement, GR probe    -0.766 ns   -28.3 ns   +0.038 ns   9,873     none   1.332 mm2     87,995
+====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
+
+(a) Only the placement report's short global route was run, with 11,299 congested places.
+(b) A working copy of the flow between commits e6332a1 and 0351632. Its logs were kept on a machine that has since been replaced, so only the figures below survive.
+(c) Not kept.
+(d) Commit a8657e6 with the channel buffer grouping of 461e4ff.
+
+r01: first synthesis and placement
+----------------------------------
+
+The first full-size synthesis and placement at 137.14 MHz, made by CI on a clean clone of commit 8bb4179. ``LANES`` is 4, which is the smallest value allowed and already gives about 2.4 times the 33,000 cells of the estimate, so 5 and 6 were not built.
+
+========================  ======  ======  =====  ============
+unit                      cells   logic   flops  area (um2)
+========================  ======  ======  =====  ============
+``u_lane0`` to ``u_lane3``  34,191  32,448  1,558  392,966
+``u_trk``                 9,626   9,084   488    113,703
+``u_peak``                7,989   7,127   1,423  146,896
+``u_gcor``                7,737   7,365   704    105,975
+``u_win``                 5,550   4,928   1,486  128,400
+``u_ring``                4,720   2,430   925    97,239
+``u_hyp``                 3,811   3,400   710    70,368
+``u_apb_regs``            2,410   1,808   840    66,044
+``u_seq``                 1,477   1,386   429    36,391
+``u_apb_engine``          1,369   1,296   485    38,193
+others                    2,383   915     698    57,347
+========================  ======  ======  =====  ============
+
+The unit counts are those of r03, which placed the same commit on this machine. Logic counts leave out buffers and tie cells. The die is 2,562.24 by 1,614.06 um (1.59:1) and the check of the floorplan read 49.4% utilization against 52% (limits 47 to 57%). Slack was -1.099 ns (acq_clk at 119 MHz), and -4.30 ns on the wires of the placement report's global route. The picture is ``r01_place.png``.
+
+The worst paths ran from the scheduler's issue decision into the four lanes' correlators, through the tracking controller's chip-slice rotate, through a lane's add stage and through the window's turned segment. They are the RTL's and not the floorplan's, and they are the subject of the next RTL changes.
+
+r02: first routing attempt
+--------------------------
+
+Detailed placement read -1.06 ns and the clock tree stage -2.83 ns. Global routing then ran 30 extra iterations for about 2 h 20 min and stopped with GRT-0116 and a total overflow of 29,641 (at most 27 horizontal and 23 vertical in one place). The overflow was almost all on nets of ``u_ring``. No detailed routing was started.
+
+r03: cause of the overflow
+--------------------------
+
+Commit 8bb4179 was placed again on this machine (setup WNS -0.998 ns, TNS -369.5 ns, hold WNS -0.158 ns, acq_clk at 120.6 MHz) and a short global route was run on the placed database with 5 extra iterations (35 s). It ended with 21,433 overflow:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          291787        131184           44.96%             1 /  5 / 12051
+  Metal3          525614        253439           48.22%             6 /  1 / 1620
+  Metal4          714674        118149           16.53%             1 /  4 / 7132
+  Metal5          884917        193397           21.85%             4 /  1 / 630
+
+Of the 11,587 overflowing places, 10,000 are vertical and 9,832 of those have no vertical capacity at all. They lie over the SRAM rows, spread from x = 900 to 2,550 um. The 1,309 nets through them are nearly all in ``u_ring``: the buffered trees of the shared address, write data and BIST buses (``bank_din``, ``bist_din_q``, ``bist_bm_q``), each of which reaches banks in all three channels, and the bank read data on its way to the select mux in the strip. A net with pins in two channels has no way across the rows between them except round the west end or through the column gap, so the Steiner trees cut straight across the macros. Slack after that global route was -3.96 ns, led by the ring's BIST stage and bank select on the detoured wires. The picture is ``r03_place.png``.
+
+The fix, tried in r04, gives each channel its own copy of every shared input bus through a fixed buffer at the channel's west mouth, so that only the trunks between the mouths run north-south, in the strip. The read data is ORed per channel after the capture registers (each register gated by its bank select), so one 64-bit bus leaves each channel instead of one per bank.
+
+r04: channel buffers
+--------------------
+
+The first version of the channel buffers moved only one load of each net behind each buffer, because of a bug in the grouping of the loads by channel. With that fixed, every one of the 213 shared input nets got three buffers, and the probe's overflow halved to 11,464 (7,137 vertical in 4,945 places). The 374 nets still crossing the rows showed the next causes. The placer had put row 4's capture registers into the middle channel, so their read data crossed two SRAM rows, and the final select and the read data register sat in the middle channel as well. The bank select decode travelled from the strip out to the far banks and back, which led the slack after global route at -3.06 ns (``sel_p2`` to ``read_data``). The capture registers were then fixed beside their pins, and the select was registered one-hot per bank from ``sel_p1``.
+
+r05: scan chains and the first RTL timing fixes
+-----------------------------------------------
+
+This run added the stitched scan chains and the first round of RTL timing fixes (the scheduler's issue decision, the chip-slice rotate, the window turn, the peak detector's selects, the CORDIC shifter counts and the guard correlator's clear). Nine chains were stitched after global placement, eight of 1,141 or 1,142 flops on ``acq_clk`` and one of 842 on ``pclk``. Placement read -0.965 ns, but the probe's overflow rose again to 14,716 on 425 crossing nets:
+
+* the chains walked vertical stripes, so their links went from one channel to the next across the SRAM rows (``capture_data`` nets from a south channel register to a middle channel register's scan input),
+* the final select and the read data register were still placed in the middle channel, so ``north_data`` and ``replay_data`` crossed the rows,
+* the select gates behind the fixed capture registers were free and drifted.
+
+The clock tree stage was stopped when its setup repair stalled at -10.37 ns on scan-enable pins of ``pclk`` flops. Once stitched, ``scan_en`` reached 9,976 scan-enable pins, and the flow SDC timed it at ``acq_clk`` and, into ``pclk`` flops, through the crossing's maximum delay. ``scan_en`` only changes at the 25 MHz shift clock, and sign-off's shift mode times those paths at their real period, so the flow SDC now leaves its setup out (hold is still repaired).
+
+The next run fixes the select cells with their capture registers, puts soft blockages over the south and middle channels so that only buffers join the fixed cells there, keeps the rest of the ring in the strip, and walks each closed channel out and back from its west mouth within one chain.
+
+r06: channels closed to the placer
+----------------------------------
+
+The select cells behind each capture register were fixed beside it, soft blockages kept the placer out of the south and middle channels, and the chains walked each closed channel out and back from its west mouth. Placement improved to -0.820 ns (TNS -77.1 ns), and the floorplan and scan check passed every item (utilization 50.1%, core 2,572 by 1,610 um, nine chains traced, lengths 1,141 or 1,142 on ``acq_clk`` and 842 on ``pclk``). The probe's overflow fell only to 10,895, for two reasons found in the crossing nets. The cone walk from the capture registers had also caught the final bank select, because synthesis folds the kept buses' inversions into it, so it was fixed in the south channel. The one-hot select registers were held in the strip, so ``sel_hot[5]`` to ``read_data`` ran out to the far bank and back (-10.38 ns on the global-route wires).
+
+The clock tree stage was stopped. Its latency report read::
+
+  min     max
+  1.35         network latency u_ring/u_banks.u_bank0/A_CLK
+        13.82  network latency u_apb_engine/read_data[21]$_DFFE_PN0P_/CLK
+  1.35  13.82  latency, 12.47 skew
+
+A probe of the tree on the same placement showed why: the tree builder balanced the register tree against the SRAMs' clock insertion delay with chains of over 20 ``delaybuf`` cells (``sg13g2_buf_8``). With ``-no_insertion_delay`` the probe gave 0.45 to 4.91 ns. The rest of that skew comes from the gated groups' trees, which all start at the root gates beside the clock pin on the north edge and reach as far as the south-east corner.
+
+r07: select cells by the channels that reach them
+-------------------------------------------------
+
+Cells are now fixed only when capture registers of one channel alone reach them, and the one-hot select register that gates them goes with them, through any inverter. The SRAM clock pins no longer get channel buffers. Placement read -0.766 ns, TNS -28.3 ns, hold +0.038 ns and ``acq_clk`` at 124.1 MHz. The worst endpoints are the ring's far bank enable (``u_bank3/A_MEN``, -0.76 ns, the same-cycle arbiter), the scheduler's ``segment_chips`` (-0.68 ns) and the tracking controller's ``chip_phase`` (-0.65 ns).
+
+The probe's overflow is 9,873 (5,338 vertical over the SRAM rows, 375 nets). The nets still crossing are mostly the channel buses on their way to the final select in the strip (``north_data``, ``middle_east_data``, ``selected_data``) and the resizer's buffer trees of the global nets (reset, scan enable), whose clusters span two channels. Horizontal overflow (4,535) sits in the channels themselves, which carry all 213 shared buses, the capture data of the east banks and the repair buffers. The next changes are wider channels than the plan's 70 and 80 um, and a probe with the router's full 30 extra iterations to tell the crossings that have a short detour from those that do not.
+
+The clock tree stage was then run on r07 with the tree builder's insertion-delay balancing off. Latency was 0.53 to 4.97 ns (4.45 ns of skew, the far end being the capture registers of the east banks). The setup repair after the tree, on placement parasitics, ended at::
+
+      final |       2 |      59 |       57 |      0 |    38 |    +0.1% |   -0.382 |       -8.0 |       -2.7 |     13 | u_hyp/lane_rd_data\[10\]$_DFF_PN0_/D
+
+that is -0.382 ns and -8.0 ns of TNS. Hold repair then found 4,795 failing endpoints, led by scan links between flops of different gated groups (-2.154 ns at ``u_lane3/u_correlator.first_q[100]`` SCD), and was stopped after 250 iterations and 334 buffers, so no global route of r07 was made. The skew between the gated groups, and chains that cross from one group to another, are the next clock-tree work.
