@@ -104,7 +104,7 @@ r07: select cells by the channels that reach them
 
 Cells are now fixed only when capture registers of one channel alone reach them, and the one-hot select register that gates them goes with them, through any inverter. The SRAM clock pins no longer get channel buffers. Placement read -0.766 ns, TNS -28.3 ns, hold +0.038 ns and ``acq_clk`` at 124.1 MHz. The worst endpoints are the ring's far bank enable (``u_bank3/A_MEN``, -0.76 ns, the same-cycle arbiter), the scheduler's ``segment_chips`` (-0.68 ns) and the tracking controller's ``chip_phase`` (-0.65 ns).
 
-The probe's overflow is 9,873 (5,338 vertical over the SRAM rows, 375 nets). The nets still crossing are mostly the channel buses on their way to the final select in the strip (``north_data``, ``middle_east_data``, ``selected_data``) and the resizer's buffer trees of the global nets (reset, scan enable), whose clusters span two channels. Horizontal overflow (4,535) sits in the channels themselves, which carry all 213 shared buses, the capture data of the east banks and the repair buffers. The next changes are wider channels than the plan's 70 and 80 um, and a probe with the router's full 30 extra iterations to tell the crossings that have a short detour from those that do not.
+The probe's overflow is 9,873 (5,338 vertical over the SRAM rows, 375 nets). The nets still crossing are mostly the channel buses on their way to the final select in the strip (``north_data``, ``middle_east_data``, ``selected_data``) and the resizer's buffer trees of the global nets (reset, scan enable), whose clusters span two channels. Horizontal overflow (4,535) sits in the channels themselves, which carry all 213 shared buses, the capture data of the east banks and the repair buffers. A probe with the router's full 30 extra iterations (17 min 39 s) only brought the overflow to 8,937, so most crossings have no short detour, and more router effort will not close it. The next changes are wider channels than the plan's 70 and 80 um, a wider column gap for the nets that must cross, and buffer trees for the global nets that keep each channel's loads together.
 
 The clock tree stage was then run on r07 with the tree builder's insertion-delay balancing off. Latency was 0.53 to 4.97 ns (4.45 ns of skew, the far end being the capture registers of the east banks). The setup repair after the tree, on placement parasitics, ended at::
 

@@ -22,7 +22,7 @@ Slack is at the slow corner for setup and at the fast corner for hold, read by t
 | standard-cell area | | 1.332 mm2 | r07 | |
 | utilization | 52% | 50.1% | r06 | met |
 | outline | 52%, about 1.6:1 | die 2,592.00 by 1,632.96 um, core 2,572 by 1,610 um (1.60:1) | r06, r07 | not frozen |
-| global route overflow | 0 | 9,873 in a short global route | r07 | open |
+| global route overflow | 0 | 9,873 after 5 extra iterations, 8,937 after 30 | r07 | open |
 | scan chains | 8 on `acq_clk`, 1 on `pclk`, balanced | 1,141 or 1,142 flops on `acq_clk`, 842 on `pclk` | r06 | met |
 | routed, filled GDS | from `make` | not yet | | open |
 | whole sign-off run | every mode and corner | not yet | | open |
