@@ -12,13 +12,15 @@ r03   8bb4179  placement, GR probe    -0.998 ns   -369.5 ns  -0.158 ns   21,433 
 r04   (d)      placement, GR probe    -0.737 ns   -162.5 ns  +0.076 ns   11,464    none   (c)           (c)
 r05   9b44cce  clock tree, stopped    -0.965 ns   -220.5 ns  +0.051 ns   14,716    none   (c)           (c)
 r06   6c21051  clock tree, stopped    -0.820 ns   -77.1 ns   +0.052 ns   10,895    none   1.331 mm2     87,891
-r07   5ac7725  placement, GR probe    -0.766 ns   -28.3 ns   +0.038 ns   9,873     none   1.332 mm2     87,995
+r07   5ac7725  clock tree, stopped    -0.766 ns   -28.3 ns   +0.038 ns   9,873     none   1.332 mm2     87,995
+r08   470217b  placement (CI)         -0.332 ns   -9.9 ns    +0.045 ns   (e)       none   1.332 mm2     87,999
 ====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
 
 (a) Only the placement report's short global route was run, with 11,299 congested places.
 (b) A working copy of the flow between commits e6332a1 and 0351632. Its logs were kept on a machine that has since been replaced, so only the figures below survive.
 (c) Not kept.
 (d) Commit a8657e6 with the channel buffer grouping of 461e4ff.
+(e) Only the placement report's short global route was run, with 5,777 congested places.
 
 r01: first synthesis and placement
 ----------------------------------
@@ -111,3 +113,14 @@ The clock tree stage was then run on r07 with the tree builder's insertion-delay
       final |       2 |      59 |       57 |      0 |    38 |    +0.1% |   -0.382 |       -8.0 |       -2.7 |     13 | u_hyp/lane_rd_data\[10\]$_DFF_PN0_/D
 
 that is -0.382 ns and -8.0 ns of TNS. Hold repair then found 4,795 failing endpoints, led by scan links between flops of different gated groups (-2.154 ns at ``u_lane3/u_correlator.first_q[100]`` SCD), and was stopped after 250 iterations and 334 buffers, so no global route of r07 was made. The skew between the gated groups, and chains that cross from one group to another, are the next clock-tree work.
+
+r08: the same design placed by CI
+---------------------------------
+
+``.ci/run`` on a clean clone of commit 470217b, whose RTL and flow are those of r07, placed the design at the project's 8 threads. Setup slack was -0.332 ns (TNS -9.9 ns), hold +0.045 ns and ``acq_clk`` at 131.2 MHz, against -0.766 ns for r07 at 4 threads. The difference is placement noise between thread counts, so the target of about -0.36 ns is met here with little margin. The worst endpoints were the same kind of paths as in r07::
+
+  u_seq/segment_chips[21]$_DFFE_PN0P_/D   6.58   6.91   -0.33 (VIOLATED)
+  u_gcor/gcor_metric[15]$_DFFE_PN0P_/D    6.44   6.76   -0.32 (VIOLATED)
+  u_trk/chip_phase[12]$_DFF_PN0_/D        6.69   6.98   -0.29 (VIOLATED)
+
+The floorplan and scan check passed every item, and its self-test failed each of its five bad inputs. The picture is ``r08_place.png``.

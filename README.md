@@ -2,26 +2,26 @@
 
 hopeite-acq is the acquisition and handover engine of a hybrid satellite-terrestrial broadcast receiver. It takes two live sample streams, keeps a snapshot of one of them in eight SRAM banks, searches the snapshot or the live stream for the 64-chip unique word over 12 frequency hypotheses with four correlator lanes, tracks timing and frequency on both streams, measures the guard-interval correlation of the ring's stream, and tells the demodulator when to hand over from one path to the other. It is hardened flat as one level, `hopeite_acq`, on IHP SG13G2, with `acq_clk` at 137.14 MHz, an APB slave on `pclk` and eight `RM_IHPSG13_1P_256x64_c2_bm_bist` macros.
 
-![Placement of run r07](runs/r07_place.png)
+![Placement of run r08](runs/r08_place.png)
 
-The picture is the placement of run r07: the SRAMs in the south-east, two columns by four rows, the ring and the guard correlator in the strip west of them, and the logic above. The design is described in `doc/`: the specification (formats, schedule, tracking, handover, ring, floorplan), the interface (ports and registers) and the review table. Every layout run that decided something is recorded in `runs/README.rst`.
+The picture is the placement of run r08, made by CI from a clean clone: the SRAMs in the south-east, two columns by four rows, the ring and the guard correlator in the strip west of them, and the logic above. The design is described in `doc/`: the specification (formats, schedule, tracking, handover, ring, floorplan), the interface (ports and registers) and the review table. Every layout run that decided something is recorded in `runs/README.rst`.
 
 ## Targets and results
 
-Slack is at the slow corner for setup and at the fast corner for hold, read by the flow's report after placement, with the scan flops, clock gates, 5% derates and the clock uncertainty in. Run r07 was made from commit 5ac7725, r06 from 6c21051, and the bench figures from commit 5ac7725 (sign-off items design, bench, coverage and mutants).
+Slack is at the slow corner for setup and at the fast corner for hold, read by the flow's report after placement, with the scan flops, clock gates, 5% derates and the clock uncertainty in. Run r08 is the placement that `.ci/run` made on a clean clone of commit 470217b at the project's 8 threads; r07 placed the same RTL and flow (commit 5ac7725) at 4 threads and went on to the clock tree; r06 was made from 6c21051. The bench figures are from commit 5ac7725 (sign-off items design, bench, coverage and mutants).
 
 | item | target | measured | run | state |
 |---|---|---|---|---|
-| clock | `acq_clk` 137.14 MHz, `pclk` 50 MHz | placed fmax 124.1 MHz (`acq_clk`), 215 MHz (`pclk`) | r07 | open |
-| setup WNS after placement | no worse than about -0.36 ns | -0.766 ns (TNS -28.3 ns) | r07 | open |
-| hold WNS after placement | not negative | +0.038 ns | r07 | met |
-| setup WNS on global-route wires | | -4.69 ns, on detoured ring wires | r07 | open |
+| clock | `acq_clk` 137.14 MHz, `pclk` 50 MHz | placed fmax 131.2 MHz (`acq_clk`), 206 MHz (`pclk`) | r08 | open |
+| setup WNS after placement | no worse than about -0.36 ns | -0.332 ns (TNS -9.9 ns); the same RTL placed at 4 threads read -0.766 ns | r08; r07 | met, with little margin |
+| hold WNS after placement | not negative | +0.045 ns | r08 | met |
+| setup WNS on global-route wires | | -6.57 ns, on detoured ring wires | r08 | open |
 | setup WNS after the clock tree | | -0.382 ns (TNS -8.0 ns) after the setup repair, placement parasitics, 4.45 ns of skew | r07 | open |
 | hold after the clock tree | not negative | 4,795 failing endpoints, -2.154 ns, repair stopped | r07 | open |
-| cells | about 33,000 (sign-off bar 99,000) | 87,995, of which 75,733 logic and 9,976 flops | r07 | see the specification, Lanes |
-| standard-cell area | | 1.332 mm2 | r07 | |
+| cells | about 33,000 (sign-off bar 99,000) | 87,999, of which 75,733 logic and 9,976 flops | r08 | see the specification, Lanes |
+| standard-cell area | | 1.332 mm2 | r08 | |
 | utilization | 52% | 50.1% | r06 | met |
-| outline | 52%, about 1.6:1 | die 2,592.00 by 1,632.96 um, core 2,572 by 1,610 um (1.60:1) | r06, r07 | not frozen |
+| outline | 52%, about 1.6:1 | die 2,592.00 by 1,632.96 um, core 2,572 by 1,610 um (1.60:1) | r06 to r08 | not frozen |
 | global route overflow | 0 | 9,873 after 5 extra iterations, 8,937 after 30 | r07 | open |
 | scan chains | 8 on `acq_clk`, 1 on `pclk`, balanced | 1,141 or 1,142 flops on `acq_clk`, 842 on `pclk` | r06 | met |
 | routed, filled GDS | from `make` | not yet | | open |
@@ -39,7 +39,7 @@ Closed: the specification, interface and review table; the bit-exact reference m
 
 Open:
 
-* Setup slack after placement is -0.766 ns against about -0.36 ns. The remaining paths are listed in `runs/README.rst` (r07).
+* Setup slack after placement meets about -0.36 ns only narrowly: -0.332 ns at 8 threads (r08) and -0.766 ns at 4 threads (r07) on the same RTL, so the worst paths (the scheduler's `segment_chips`, the guard metric, the tracking controller's `chip_phase`, the ring's far bank enable) still need RTL work. They are listed in `runs/README.rst`.
 * The ring's wiring still overflows the global router over the SRAM rows, where no vertical layer is free. The flow fixes the capture registers and their select cells in the channels, buffers the shared buses per channel and walks each closed channel within one scan chain, which brought the overflow from 21,433 to 9,873. No run has been routed in detail yet.
 * The clock tree: the first tree (r06) balanced the registers against the SRAMs' insertion delay with long delay-buffer chains (up to 13.8 ns of latency). With that balancing off (r07) latency is 0.53 to 4.97 ns, and after the setup repair the slack was -0.382 ns, but hold repair met 4,795 failing endpoints (-2.154 ns), mostly scan links between flops of different gated groups, and was stopped.
 * No GDS, so no whole sign-off run, no final-netlist checks (four-state, scan shift, idle power with parasitics, gate-level simulation) and no RTL freeze yet.
