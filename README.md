@@ -4,7 +4,7 @@ hopeite-acq is the acquisition and handover engine of a hybrid satellite-terrest
 
 ![Placement of run r08](runs/r08_place.png)
 
-The picture is the placement of run r08, made by CI from a clean clone: the SRAMs in the south-east, two columns by four rows, the ring and the guard correlator in the strip west of them, and the logic above. The design is described in `doc/`: the specification (formats, schedule, tracking, handover, ring, floorplan), the interface (ports and registers) and the review table. Every layout run that decided something is recorded in `runs/README.rst`.
+The picture is the placement of run r08, made by CI from a clean clone: the SRAMs in the south-east, two columns by four rows, the ring and the guard correlator in the strip west of them, and the logic above. The design is described in `doc/`: the specification (formats, schedule, tracking, handover, ring, floorplan), the interface (ports and registers) and the review table. Every layout run that decided something is recorded in the run records in `runs/`.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Slack is at the slow corner for setup and at the fast corner for hold, read by t
 | offset throughput | 48/L = 12 cycles | `search_offset_cycles` 12, `offset_cycles` 13.846 | 5ac7725 | met |
 | tracking latency | at most 10 cycles | `track_latency_cycles` 9 | 5ac7725 | met |
 | coverage | lines and branches at least 90% | 99.89% lines, 99.42% branches | 5ac7725 | met |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20; seven survivors listed in `tests/README.rst` | 5ac7725 | met, survivors open |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20; seven survivors listed in the testbench notes (Testbench, Surviving mutants) | 5ac7725 | met, survivors open |
 | idle power | at most 15% of full load | 1.06% on the synthesized netlist without parasitics or a clock tree (an estimate) | 8bb4179 | open until the final netlist |
 
 ## Closed and open
@@ -39,7 +39,7 @@ Closed: the specification, interface and review table; the bit-exact reference m
 
 Open:
 
-* Setup slack after placement meets about -0.36 ns only narrowly: -0.332 ns at 8 threads (r08) and -0.766 ns at 4 threads (r07) on the same RTL, so the worst paths (the scheduler's `segment_chips`, the guard metric, the tracking controller's `chip_phase`, the ring's far bank enable) still need RTL work. They are listed in `runs/README.rst`.
+* Setup slack after placement meets about -0.36 ns only narrowly: -0.332 ns at 8 threads (r08) and -0.766 ns at 4 threads (r07) on the same RTL, so the worst paths (the scheduler's `segment_chips`, the guard metric, the tracking controller's `chip_phase`, the ring's far bank enable) still need RTL work. They are listed in the run records (Runs, r07 and r08).
 * The ring's wiring still overflows the global router over the SRAM rows, where no vertical layer is free. The flow fixes the capture registers and their select cells in the channels, buffers the shared buses per channel and walks each closed channel within one scan chain, which brought the overflow from 21,433 to 9,873. No run has been routed in detail yet.
 * The clock tree: the first tree (r06) balanced the registers against the SRAMs' insertion delay with long delay-buffer chains (up to 13.8 ns of latency). With that balancing off (r07) latency is 0.53 to 4.97 ns, and after the setup repair the slack was -0.382 ns, but hold repair met 4,795 failing endpoints (-2.154 ns), mostly scan links between flops of different gated groups, and was stopped.
 * No GDS, so no whole sign-off run, no final-netlist checks (four-state, scan shift, idle power with parasitics, gate-level simulation) and no RTL freeze yet.
