@@ -24,6 +24,8 @@ Slack is at the slow corner for setup and at the fast corner for hold, read by t
 | outline | 52%, about 1.6:1 | die 2,592.00 by 1,632.96 um, core 2,572 by 1,610 um (1.60:1) | r06 to r08 | not frozen |
 | global route overflow | 0 | 9,873 after 5 extra iterations, 8,937 after 30 | r07 | open |
 | scan chains | 8 on `acq_clk`, 1 on `pclk`, balanced | 1,141 or 1,142 flops on `acq_clk`, 842 on `pclk` | r06 | met |
+| scan shift simulation | every chain shifts, no SRAM enable rises | PASS on the placed netlist, nine chains at their traced lengths, enables stay 0 (200 s) | r08 | met before routing, final netlist open |
+| unknown outputs after reset (Icarus) | no unknown control output | PASS on the RTL and the synthesized netlist | 5ac7725 | final netlist open |
 | routed, filled GDS | from `make` | not yet | | open |
 | whole sign-off run | every mode and corner | not yet | | open |
 | bench | pass | 15 of 15 runs | 5ac7725 | met |
