@@ -292,7 +292,7 @@ The plan's estimate, which the first synthesis replaces, is 5,500 flops and 27,5
 
 Until RTL freeze the outline follows the synthesized area at 52% utilization and 1.6:1. The first placement (run r01) gave a die of 2,562.24 by 1,614.06 um and a core of 2,542 by 1,591 um, larger than the plan's estimate because the design has about 2.4 times the estimated cells.
 
-The SRAMs stand in the south-east as 2 columns by 4 rows, all signal pins on one long edge, facing channels: row 1 (R0) faces a channel of about 70 um along the south core edge, rows 2 (MX) and 3 (R0) face a middle channel of about 80 um, and row 4 (MX) faces the logic region. A strip of about 500 um west of the SRAMs holds the ring control, the guard correlator and the BIST registers, with the ``bist_`` and ``scan_`` pins on the south edge below it. Above the SRAMs the logic runs west to east in data-flow order: stream inputs at the west pins, the window, the lanes around the hypothesis file with two lanes on each side, then the peak detector and the tracking controller at the east pins. The APB registers are along the north edge.
+The SRAMs stand in the south-east as 2 columns by 4 rows, all signal pins on one long edge, facing channels: row 1 (R0) faces a channel of 100 um along the south core edge, rows 2 (MX) and 3 (R0) face a middle channel of 120 um, and row 4 (MX) faces the logic region. A gap of 100 um between the two columns joins the channels for the few nets that must cross. The plan's 70 and 80 um channels and 60 um gap were widened because the channels carry every shared bus of the banks that face them: at the plan's widths a short global route (run r07) overflowed by 9,873, at these widths (run r09) by 541. A strip of about 500 um west of the SRAMs holds the ring control, the guard correlator and the BIST registers, with the ``bist_`` and ``scan_`` pins on the south edge below it. Above the SRAMs the logic runs west to east in data-flow order: stream inputs at the west pins, the window, the lanes around the hypothesis file with two lanes on each side, then the peak detector and the tracking controller at the east pins. The APB registers are along the north edge.
 
 No vertical layer is free over an SRAM row, so no signal may cross one. Three rules keep the ring's wiring in the channels. Every input bus shared by banks in more than one channel (address, write data, the BIST buses) gets one buffer per channel, fixed at the channel's west mouth, and only the trunk between the mouths runs north-south, in the strip. Each bank's capture register is fixed beside its read data pin, with the select gates that only its own channel's registers reach and the one-hot select register that gates them. The gated capture registers are ORed within each channel, so one 64-bit read bus leaves each channel, and the final OR and the read data register sit in the strip. Soft blockages keep the placer out of the south and middle channels, where only those fixed cells and the buffers of the channel buses stand, and each scan chain that enters a closed channel walks it out and back from its west mouth.
 

@@ -14,6 +14,7 @@ r05   9b44cce  clock tree, stopped    -0.965 ns   -220.5 ns  +0.051 ns   14,716 
 r06   6c21051  clock tree, stopped    -0.820 ns   -77.1 ns   +0.052 ns   10,895    none   1.331 mm2     87,891
 r07   5ac7725  clock tree, stopped    -0.766 ns   -28.3 ns   +0.038 ns   9,873     none   1.332 mm2     87,995
 r08   470217b  placement (CI)         -0.332 ns   -9.9 ns    +0.045 ns   (e)       none   1.332 mm2     87,999
+r09   (f)      placement, GR probe    -0.843 ns   -69.2 ns   +0.046 ns   541       none   (c)           (c)
 ====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
 
 (a) Only the placement report's short global route was run, with 11,299 congested places.
@@ -21,6 +22,7 @@ r08   470217b  placement (CI)         -0.332 ns   -9.9 ns    +0.045 ns   (e)    
 (c) Not kept.
 (d) Commit a8657e6 with the channel buffer grouping of 461e4ff.
 (e) Only the placement report's short global route was run, with 5,777 congested places.
+(f) Commit 2588a33 with the channel widths of the commit that follows it, at 4 threads.
 
 r01: first synthesis and placement
 ----------------------------------
@@ -124,3 +126,16 @@ r08: the same design placed by CI
   u_trk/chip_phase[12]$_DFF_PN0_/D        6.69   6.98   -0.29 (VIOLATED)
 
 The floorplan and scan check passed every item, and its self-test failed each of its five bad inputs. The picture is ``r08_place.png``.
+
+r09: wider channels
+-------------------
+
+The south channel was widened from the plan's 70 um to 100 um, the middle channel from 80 to 120 um and the gap between the columns from 60 to 100 um, with everything else as in r07 and r08. The same short global route (5 extra iterations) then overflowed by 541 instead of 9,873::
+
+  Metal2          297509        138801           46.65%             0 /  3 / 171
+  Metal3          541214        296887           54.86%             3 /  0 / 70
+  Metal4          730107        155302           21.27%             0 /  5 / 188
+  Metal5          909141        264465           29.09%             2 /  0 / 112
+  Total          2477971        855455           34.52%             5 /  8 / 541
+
+The die is unchanged (2,592.00 by 1,632.96 um) and the floorplan check passed at 50.2% utilization. Placement at 4 threads read -0.843 ns, within the spread seen between r07 and r08. These widths are now the floorplan's. No clock tree or detailed route has been run with them yet. The picture is ``r09_place.png``.

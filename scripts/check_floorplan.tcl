@@ -7,8 +7,9 @@
 # Targets
 set utilization_pct 52.0
 set utilization_tolerance 5.0
-set south_channel {60 80}
-set middle_channel {70 90}
+# Channels as the specification sets them (Floorplan)
+set south_channel {90 110}
+set middle_channel {110 130}
 set west_strip_min 450.0
 set keep_out 5.0
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist

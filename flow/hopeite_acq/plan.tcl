@@ -4,12 +4,15 @@
 # south and MX faces them north.
 namespace eval plan {
   variable sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-  variable south_channel 70.0
-  variable middle_channel 80.0
+  # Wider than the plan's 70 and 80 um: the channels carry the shared
+  # buses of every bank that faces them, and at 70 and 80 um a global
+  # route overflowed by 9,873 where these widths left 541
+  variable south_channel 100.0
+  variable middle_channel 120.0
   variable back_to_back 7.56
   # Between the columns: a vertical routing channel joining the south,
   # middle and north channels, since no vertical layer crosses an SRAM
-  variable column_gap 60.0
+  variable column_gap 100.0
   variable pin_halo 5.0
   variable halo 10.0
   # Units that live in the west strip and the SRAM channels

@@ -22,7 +22,8 @@ Slack is at the slow corner for setup and at the fast corner for hold, read by t
 | standard-cell area | | 1.332 mm2 | r08 | |
 | utilization | 52% | 50.1% | r06 | met |
 | outline | 52%, about 1.6:1 | die 2,592.00 by 1,632.96 um, core 2,572 by 1,610 um (1.60:1) | r06 to r08 | not frozen |
-| global route overflow | 0 | 9,873 after 5 extra iterations, 8,937 after 30 | r07 | open |
+| global route overflow | 0 | 541 after 5 extra iterations with the wider channels (9,873 at the plan's widths in r07, 8,937 after 30) | r09 | open |
+| setup WNS on global-route wires, wider channels | | -2.59 ns | r09 | open |
 | scan chains | 8 on `acq_clk`, 1 on `pclk`, balanced | 1,141 or 1,142 flops on `acq_clk`, 842 on `pclk` | r06 | met |
 | scan shift simulation | every chain shifts, no SRAM enable rises | PASS on the placed netlist, nine chains at their traced lengths, enables stay 0 (200 s) | r08 | met before routing, final netlist open |
 | unknown outputs after reset (Icarus) | no unknown control output | PASS on the RTL and the synthesized netlist | 5ac7725 | final netlist open |
@@ -42,7 +43,7 @@ Closed: the specification, interface and review table; the bit-exact reference m
 Open:
 
 * Setup slack after placement meets about -0.36 ns only narrowly: -0.332 ns at 8 threads (r08) and -0.766 ns at 4 threads (r07) on the same RTL, so the worst paths (the scheduler's `segment_chips`, the guard metric, the tracking controller's `chip_phase`, the ring's far bank enable) still need RTL work. They are listed in the run records (Runs, r07 and r08).
-* The ring's wiring still overflows the global router over the SRAM rows, where no vertical layer is free. The flow fixes the capture registers and their select cells in the channels, buffers the shared buses per channel and walks each closed channel within one scan chain, which brought the overflow from 21,433 to 9,873. No run has been routed in detail yet.
+* The ring's wiring overflowed the global router over the SRAM rows, where no vertical layer is free. Fixed capture registers and select cells in the channels, per-channel buffers for the shared buses and chains that walk each closed channel brought the overflow from 21,433 (r03) to 9,873 (r07), and wider channels (100 and 120 um) and a wider column gap (100 um) to 541 (r09). No run has been routed in detail yet.
 * The clock tree: the first tree (r06) balanced the registers against the SRAMs' insertion delay with long delay-buffer chains (up to 13.8 ns of latency). With that balancing off (r07) latency is 0.53 to 4.97 ns, and after the setup repair the slack was -0.382 ns, but hold repair met 4,795 failing endpoints (-2.154 ns), mostly scan links between flops of different gated groups, and was stopped.
 * No GDS, so no whole sign-off run, no final-netlist checks (four-state, scan shift, idle power with parasitics, gate-level simulation) and no RTL freeze yet.
 
