@@ -10,6 +10,7 @@ module acq_apb_engine (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         apb_alive,
+  input  logic         gcor_enable,
 
   // holding flops
   input  logic [10:0]  hold_ctrl,
@@ -64,6 +65,7 @@ module acq_apb_engine (
   output logic [7:0]   cfg_dll_thr,
   output logic [15:0]  cfg_lock_thr,
   output logic [15:0]  cfg_ho_hyst,
+  output logic         cfg_gcor_change,
 
   // commands
   output logic         cmd_search_start,
@@ -240,6 +242,67 @@ module acq_apb_engine (
       cfg_dll_thr <= hold_trk_gain[15:8];
       cfg_lock_thr <= hold_lock_thr;
       cfg_ho_hyst <= hold_ho_hyst;
+    end
+  end
+
+  // Guard correlator restart
+  // The guard correlator restarts when N, G or the ring's stream differs
+  // from what it saw at its last edge, or when its enable or the capture
+  // enable has risen since. We make that test here a cycle early, on the
+  // next configuration against a copy of what the correlator has seen,
+  // so the restart leaves a flop. The copy loads only at the edges that
+  // the correlator's clock gate passes.
+  logic       config_load;
+  logic [1:0] n_select_next;
+  logic [1:0] g_next;
+  logic       src_next;
+  logic       enable_next;
+  logic       capture_next;
+  logic [1:0] n_seen;
+  logic [1:0] g_seen;
+  logic       src_seen;
+  logic       enable_seen;
+  logic       capture_seen;
+  logic [1:0] n_seen_next;
+  logic [1:0] g_seen_next;
+  logic       src_seen_next;
+  logic       enable_seen_next;
+  logic       capture_seen_next;
+
+  function automatic logic [1:0] n_select(logic [1:0] n);
+    return n[1] ? 2'd2 : {1'b0, n[0]};
+  endfunction
+
+  assign config_load = load_now & hold_command[0];
+  assign n_select_next = n_select(config_load ? hold_gcor_cfg[1:0] : cfg_gcor_n);
+  assign g_next = config_load ? hold_gcor_cfg[3:2] : cfg_gcor_g;
+  assign src_next = config_load ? hold_ctrl[4] : cfg_ring_src;
+  assign enable_next = config_load ? hold_ctrl[5] : cfg_gcor_en;
+  assign capture_next = config_load ? hold_ctrl[3] : cfg_capture;
+
+  assign n_seen_next = gcor_enable ? n_select(cfg_gcor_n) : n_seen;
+  assign g_seen_next = gcor_enable ? cfg_gcor_g : g_seen;
+  assign src_seen_next = gcor_enable ? cfg_ring_src : src_seen;
+  assign enable_seen_next = gcor_enable ? cfg_gcor_en : enable_seen;
+  assign capture_seen_next = gcor_enable ? cfg_capture : capture_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      n_seen <= '0;
+      g_seen <= '0;
+      src_seen <= 1'b0;
+      enable_seen <= 1'b0;
+      capture_seen <= 1'b0;
+      cfg_gcor_change <= 1'b0;
+    end else begin
+      n_seen <= n_seen_next;
+      g_seen <= g_seen_next;
+      src_seen <= src_seen_next;
+      enable_seen <= enable_seen_next;
+      capture_seen <= capture_seen_next;
+      cfg_gcor_change <= (n_select_next != n_seen_next) | (g_next != g_seen_next)
+                       | (src_next != src_seen_next) | (enable_next & ~enable_seen_next)
+                       | (capture_next & ~capture_seen_next);
     end
   end
 

@@ -40,6 +40,9 @@ module acq_clk (
   output logic       parked,
   output logic       unpark,
 
+  // the guard correlator's gate passes the next edge
+  output logic       gcor_enable,
+
   // the gated group had an edge at the start of this cycle
   output logic       tick_search,
   output logic       tick_gcor,
@@ -130,6 +133,7 @@ module acq_clk (
   assign enable_search = gate_open | wake_search | scan_mode;
   assign enable_ring = gate_open | bist_stage1 | ring_bist_hold | scan_mode;
   assign enable_gcor = gate_open | scan_mode;
+  assign gcor_enable = enable_gcor;
   assign enable_trk = gate_open | wake_trk | scan_mode;
   assign enable_sin = gate_open | scan_mode;
 

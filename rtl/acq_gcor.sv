@@ -12,9 +12,9 @@ module acq_gcor (
   // configuration and park
   input  logic        cfg_gcor_en,
   input  logic        cfg_capture,
-  input  logic        cfg_ring_src,
   input  logic [1:0]  cfg_gcor_n,
   input  logic [1:0]  cfg_gcor_g,
+  input  logic        cfg_gcor_change,
   input  logic        unpark,
 
   // new ring sample
@@ -66,33 +66,13 @@ module acq_gcor (
   end
 
   // clear
-  logic [1:0] n_q;
-  logic [1:0] g_q;
-  logic       src_q;
-  logic       enable_q;
-  logic       capture_q;
+  // The configuration engine registers the test for a change of N, G, the
+  // ring's stream or a rising enable against what we saw at our last edge.
   logic       clear;
   logic       active;
 
-  assign clear = (n_sel != n_q) | (cfg_gcor_g != g_q) | (cfg_ring_src != src_q)
-               | (cfg_gcor_en & ~enable_q) | (cfg_capture & ~capture_q) | unpark;
+  assign clear = cfg_gcor_change | unpark;
   assign active = cfg_gcor_en & cfg_capture;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      n_q <= '0;
-      g_q <= '0;
-      src_q <= 1'b0;
-      enable_q <= 1'b0;
-      capture_q <= 1'b0;
-    end else begin
-      n_q <= n_sel;
-      g_q <= cfg_gcor_g;
-      src_q <= cfg_ring_src;
-      enable_q <= cfg_gcor_en;
-      capture_q <= cfg_capture;
-    end
-  end
 
   // sample control
   typedef enum logic [2:0] {

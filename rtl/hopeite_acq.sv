@@ -133,6 +133,7 @@ module hopeite_acq (
   logic [7:0]   cfg_dll_thr;
   logic [15:0]  cfg_lock_thr;
   logic [15:0]  cfg_ho_hyst;
+  logic         cfg_gcor_change;
   logic         cmd_search_start;
   logic         cmd_search_stop;
   logic         cmd_freeze;
@@ -152,6 +153,7 @@ module hopeite_acq (
   logic park_stop;
   logic parked;
   logic unpark;
+  logic gcor_enable;
   logic bist_stage1;
   logic tick_search;
   logic tick_gcor;
@@ -189,6 +191,7 @@ module hopeite_acq (
     .park_stop      (park_stop),
     .parked         (parked),
     .unpark         (unpark),
+    .gcor_enable    (gcor_enable),
     .tick_search    (tick_search),
     .tick_gcor      (tick_gcor),
     .tick_trk       (tick_trk)
@@ -306,9 +309,9 @@ module hopeite_acq (
     .rst_n             (rst_n[RESET_GCOR]),
     .cfg_gcor_en       (cfg_gcor_en),
     .cfg_capture       (cfg_capture),
-    .cfg_ring_src      (cfg_ring_src),
     .cfg_gcor_n        (cfg_gcor_n),
     .cfg_gcor_g        (cfg_gcor_g),
+    .cfg_gcor_change   (cfg_gcor_change),
     .unpark            (unpark),
     .ring_sample_valid (ring_sample_valid),
     .ring_sample       (ring_sample),
@@ -774,6 +777,7 @@ module hopeite_acq (
     .clk                 (acq_clk),
     .rst_n               (rst_n[RESET_ENGINE]),
     .apb_alive           (apb_alive),
+    .gcor_enable         (gcor_enable),
     .hold_ctrl           (hold_ctrl),
     .hold_gcor_cfg       (hold_gcor_cfg),
     .hold_search_first   (hold_search_first),
@@ -822,6 +826,7 @@ module hopeite_acq (
     .cfg_dll_thr         (cfg_dll_thr),
     .cfg_lock_thr        (cfg_lock_thr),
     .cfg_ho_hyst         (cfg_ho_hyst),
+    .cfg_gcor_change     (cfg_gcor_change),
     .cmd_search_start    (cmd_search_start),
     .cmd_search_stop     (cmd_search_stop),
     .cmd_freeze          (cmd_freeze),
