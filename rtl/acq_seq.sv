@@ -26,9 +26,10 @@ module acq_seq (
   output logic [15:0]  win_segment,
   output logic [31:0]  win_chips,
 
-  // tracking requests, raised by each accepted sample of a tracked path
-  input  logic         live_sat_valid,
-  input  logic         live_ter_valid,
+  // tracking requests, raised by each accepted sample of a tracked path,
+  // from two copies of each stream's live_valid
+  input  logic [1:0]   live_sat_copies,
+  input  logic [1:0]   live_ter_copies,
   input  logic         cfg_trk_sat_en,
   input  logic         cfg_trk_ter_en,
   output logic         trk_ack_sat,
@@ -67,18 +68,24 @@ module acq_seq (
   logic         counting;
   logic         started;
   logic [31:0]  segment_chips;
+  logic [31:0]  following_chips;
   logic [1:0]   segment_next;
+  logic         hypothesis_next;
+  logic         enable_next;
 
-  logic         raise_sat;
-  logic         raise_ter;
-  logic         pending_sat;
-  logic         pending_ter;
-  logic         trk_req_sat;
-  logic         trk_req_ter;
-  logic         in_hypothesis;
+  logic [1:0]   raise_sat;
+  logic [1:0]   raise_ter;
+  logic [1:0]   pending_sat;
+  logic [1:0]   pending_ter;
+  logic [1:0]   request_sat;
+  logic [1:0]   request_ter;
+  logic [1:0]   grant_sat;
+  logic [1:0]   grant_ter;
+  logic [1:0]   in_hypothesis;
   logic         track_go;
   logic         offset_go;
   logic         search_go;
+  logic         issue_load;
   logic         last_segment;
   logic         offsets_left;
   logic         last_issue;
@@ -96,38 +103,48 @@ module acq_seq (
   // Tracking requests
   // We keep our own copy of the tracking controller's pending flags and
   // raise requests straight from the live samples, so the decision does
-  // not wait for a round trip through the controller.
-  assign raise_sat = live_sat_valid & cfg_trk_sat_en;
-  assign raise_ter = live_ter_valid & cfg_trk_ter_en;
-  assign trk_req_sat = raise_sat | pending_sat;
-  assign trk_req_ter = raise_ter | pending_ter;
+  // not wait for a round trip through the controller. Requests and grants
+  // are formed twice, copy 0 for the issue decision and copy 1 for the
+  // grant to the lanes and the controller, each from its own kept flops,
+  // so that the decision does not sit behind the grant's fan-out.
+  assign raise_sat = live_sat_copies & {2{cfg_trk_sat_en}};
+  assign raise_ter = live_ter_copies & {2{cfg_trk_ter_en}};
+  assign request_sat = raise_sat | pending_sat;
+  assign request_ter = raise_ter | pending_ter;
+  assign grant_sat = request_sat & ~in_hypothesis;
+  assign grant_ter = request_ter & ~in_hypothesis;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_sat <= 1'b0;
-      pending_ter <= 1'b0;
-    end else begin
-      if (trk_ack_sat) begin
-        pending_sat <= 1'b0;
-      end else if (raise_sat) begin
-        pending_sat <= 1'b1;
-      end
-      if (trk_ack_ter) begin
-        pending_ter <= 1'b0;
-      end else if (raise_ter) begin
-        pending_ter <= 1'b1;
+  for (genvar copy = 0; copy < 2; copy++) begin : g_request_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_sat[copy] <= 1'b0;
+        pending_ter[copy] <= 1'b0;
+        in_hypothesis[copy] <= 1'b0;
+      end else begin
+        if (grant_sat[copy]) begin
+          pending_sat[copy] <= 1'b0;
+        end else if (raise_sat[copy]) begin
+          pending_sat[copy] <= 1'b1;
+        end
+        if (grant_ter[copy]) begin
+          pending_ter[copy] <= 1'b0;
+        end else if (raise_ter[copy]) begin
+          pending_ter[copy] <= 1'b1;
+        end
+        in_hypothesis[copy] <= hypothesis_next;
       end
     end
   end
 
+  assign trk_ack_sat = grant_sat[1];
+  assign trk_ack_ter = grant_ter[1];
+
   // Issue decision
-  assign track_go = (trk_req_sat | trk_req_ter) & ~in_hypothesis;
+  assign track_go = grant_sat[0] | grant_ter[0];
   assign offset_go = search_busy & ~in_offset & offsets_left & win_ready & ~park_stop;
   assign search_go = ~track_go & (in_offset | offset_go);
-  assign last_issue = search_go & last_segment & ~offsets_left;
-
-  assign trk_ack_sat = track_go & trk_req_sat;
-  assign trk_ack_ter = track_go & trk_req_ter;
+  assign issue_load = in_offset | offset_go;
 
   // Phase of segment s is s times the hypothesis step, modulo one turn
   always_comb begin
@@ -149,6 +166,11 @@ module acq_seq (
   // The tracking grant is registered in each lane, in copies beside the
   // operand muxes. The window registers its turned segment at the same
   // edge, and the tracking operands stay stable for that extra cycle.
+  // The fields and the turned segment load on issue_load, which leaves the
+  // tracking request out of their enables. A tracking cycle then loads them
+  // one cycle early with the values of the search issue that follows,
+  // because the position does not move in that cycle, and the lanes read
+  // them only behind issue_search.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_search <= 1'b0;
@@ -158,7 +180,7 @@ module acq_seq (
       issue_phase <= '0;
     end else begin
       issue_search <= search_go;
-      if (search_go) begin
+      if (issue_load) begin
         issue_segment <= segment;
         issue_slot <= slot;
         issue_chips <= segment_chips;
@@ -168,11 +190,34 @@ module acq_seq (
   end
 
   // Window control
-  // The window shifts at the edge that issues an offset's last segment.
-  assign win_enable = search_busy & (offsets_left | in_offset);
-  assign win_advance = search_go & last_segment;
-  assign win_issue = search_go;
+  // The window shifts at the edge that issues an offset's last segment. The
+  // last segment is always issued in the cycle its flag is set, because the
+  // flag implies in_offset and a hypothesis in progress, which holds off
+  // tracking, so win_advance is the flag itself. The enable is a register
+  // loaded with its next value, since it gates the window's ring requests.
+  assign win_advance = last_segment;
+  assign win_issue = issue_load;
   assign win_chips = segment_chips;
+
+  always_comb begin
+    if (cmd_search_start) begin
+      enable_next = (cfg_search_count != 14'd0);
+    end else if (cmd_search_stop) begin
+      enable_next = 1'b0;
+    end else if (search_go) begin
+      enable_next = search_busy & ((offset_go ? (remaining != 14'd1) : offsets_left) | ~last_segment);
+    end else begin
+      enable_next = search_busy & (offsets_left | in_offset);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_enable <= 1'b0;
+    end else begin
+      win_enable <= enable_next;
+    end
+  end
 
   // Segment copies for the window
   // The window's segment select drives a mux on every operand bit, so it
@@ -195,13 +240,19 @@ module acq_seq (
   // of their own, loaded with the position's next value, so the issue
   // decision and the window's quarter turn start from flops. A tracking
   // cycle waits while a hypothesis is in progress, that is inside an
-  // offset and after its segment 0.
+  // offset and after its segment 0. The chips of the following segment
+  // are held beside the current ones, so an issue only moves them across.
+  // A stop leaves the chips alone, because nothing issues again before a
+  // start reloads them.
   always_comb begin
     segment_next = segment;
+    hypothesis_next = in_hypothesis[0];
     if (cmd_search_start || cmd_search_stop) begin
       segment_next = '0;
+      hypothesis_next = 1'b0;
     end else if (search_go) begin
       segment_next = segment + 2'd1;
+      hypothesis_next = (segment != 2'd3);
     end
   end
 
@@ -214,7 +265,7 @@ module acq_seq (
       slot <= '0;
       segment <= '0;
       segment_chips <= '0;
-      in_hypothesis <= 1'b0;
+      following_chips <= '0;
       last_segment <= 1'b0;
       offsets_left <= 1'b0;
     end else if (cmd_search_start) begin
@@ -225,7 +276,7 @@ module acq_seq (
       slot <= '0;
       segment <= '0;
       segment_chips <= cfg_uw[31:0];
-      in_hypothesis <= 1'b0;
+      following_chips <= cfg_uw[63:32];
       last_segment <= 1'b0;
       offsets_left <= (cfg_search_count != 14'd0);
     end else if (cmd_search_stop) begin
@@ -233,8 +284,6 @@ module acq_seq (
       in_offset <= 1'b0;
       slot <= '0;
       segment <= '0;
-      segment_chips <= unique_word[31:0];
-      in_hypothesis <= 1'b0;
       last_segment <= 1'b0;
       offsets_left <= 1'b0;
     end else if (search_go) begin
@@ -242,11 +291,11 @@ module acq_seq (
         remaining <= remaining - 14'd1;
         offsets_left <= (remaining != 14'd1);
       end
-      in_hypothesis <= (segment != 2'd3);
       last_segment <= (slot == 2'd2) & (segment == 2'd2);
       in_offset <= ~last_segment;
       segment <= segment + 2'd1;
-      segment_chips <= unique_word[32*segment_next +: 32];
+      segment_chips <= following_chips;
+      following_chips <= unique_word[32*int'(2'(segment + 2'd2)) +: 32];
       if (segment == 2'd3) begin
         slot <= last_segment ? 2'd0 : slot + 2'd1;
       end
@@ -270,7 +319,7 @@ module acq_seq (
       end else if (cmd_search_stop) begin
         search_busy <= 1'b0;
       end else begin
-        if (search_go & last_segment) begin
+        if (last_segment) begin
           search_done_count <= search_done_count + 14'd1;
         end
         if (finished) begin
@@ -282,6 +331,8 @@ module acq_seq (
   end
 
   // Cycle counter, from the first issued segment to the last, both included
+  assign last_issue = last_segment & ~offsets_left;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_cycles <= '0;

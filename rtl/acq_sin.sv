@@ -23,6 +23,7 @@ module acq_sin (
 
   // satellite live samples
   output logic         live_sat_valid,
+  output logic [1:0]   live_sat_copies,
   output logic [15:0]  live_sat_sample,
   output logic [15:0]  live_sat_index,
   output logic [287:0] sat_window,
@@ -30,6 +31,7 @@ module acq_sin (
 
   // terrestrial live samples
   output logic         live_ter_valid,
+  output logic [1:0]   live_ter_copies,
   output logic [15:0]  live_ter_sample,
   output logic [15:0]  live_ter_index,
   output logic [287:0] ter_window,
@@ -52,6 +54,7 @@ module acq_sin (
     .enable        (cfg_sat_en),
     .park_stop     (park_stop),
     .live_valid    (live_sat_valid),
+    .live_valid_copies (live_sat_copies),
     .live_sample   (live_sat_sample),
     .live_index    (live_sat_index),
     .window        (sat_window),
@@ -69,6 +72,7 @@ module acq_sin (
     .enable        (cfg_ter_en),
     .park_stop     (park_stop),
     .live_valid    (live_ter_valid),
+    .live_valid_copies (live_ter_copies),
     .live_sample   (live_ter_sample),
     .live_index    (live_ter_index),
     .window        (ter_window),

@@ -19,6 +19,7 @@ module acq_sin_stream (
 
   // live samples
   output logic         live_valid,
+  output logic [1:0]   live_valid_copies,
   output logic [15:0]  live_sample,
   output logic [15:0]  live_index,
   output logic [287:0] window,
@@ -83,6 +84,21 @@ module acq_sin_stream (
   end
 
   assign live_sample = window[15:0];
+
+  // Scheduler copies
+  // The scheduler's issue decision and its tracking grant each take their
+  // own kept copy of live_valid, so that neither waits behind the other's
+  // fan-out or behind the long net to the other units.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_valid_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        live_valid_copies[copy] <= 1'b0;
+      end else begin
+        live_valid_copies[copy] <= held_valid;
+      end
+    end
+  end
 
   // The ready flop must be low before the clock stops, or it would stay high in park.
   assign idle = ~held_valid & ~live_valid & ~pin_ready;

@@ -199,11 +199,13 @@ module hopeite_acq (
 
   // stream inputs
   logic         live_sat_valid;
+  logic [1:0]   live_sat_copies;
   logic [15:0]  live_sat_sample;
   logic [15:0]  live_sat_index;
   logic [287:0] sat_window;
   logic [15:0]  sat_count;
   logic         live_ter_valid;
+  logic [1:0]   live_ter_copies;
   logic [15:0]  live_ter_sample;
   logic [15:0]  live_ter_index;
   logic [287:0] ter_window;
@@ -224,11 +226,13 @@ module hopeite_acq (
     .cfg_ter_en      (cfg_ter_en),
     .park_stop       (park_stop),
     .live_sat_valid  (live_sat_valid),
+    .live_sat_copies (live_sat_copies),
     .live_sat_sample (live_sat_sample),
     .live_sat_index  (live_sat_index),
     .sat_window      (sat_window),
     .sat_count       (sat_count),
     .live_ter_valid  (live_ter_valid),
+    .live_ter_copies (live_ter_copies),
     .live_ter_sample (live_ter_sample),
     .live_ter_index  (live_ter_index),
     .ter_window      (ter_window),
@@ -410,8 +414,8 @@ module hopeite_acq (
     .win_issue         (win_issue),
     .win_segment       (win_segment),
     .win_chips         (win_chips),
-    .live_sat_valid    (live_sat_valid),
-    .live_ter_valid    (live_ter_valid),
+    .live_sat_copies   (live_sat_copies),
+    .live_ter_copies   (live_ter_copies),
     .cfg_trk_sat_en    (cfg_trk_sat_en),
     .cfg_trk_ter_en    (cfg_trk_ter_en),
     .trk_ack_sat       (trk_ack_sat),
