@@ -496,18 +496,31 @@ module acq_trk (
 
   assign tau_step = u_valid & ~load_seen & u_symbol & ~ended[u_path];
 
+  // The slice after each of the three energy outcomes is formed beside the
+  // energy compare, which then only picks one.
+  function automatic logic [5:0] slice_phase(logic [5:0] base, logic stepping, logic [1:0] step);
+    if (stepping && step[1]) begin
+      return base - 6'd1;
+    end else if (stepping && step[0]) begin
+      return base + 6'd1;
+    end
+    return base;
+  endfunction
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [5:0] base;
+      logic       stepping;
       base = next_index[p] - 6'd16 - tau[p];
+      stepping = tau_step && (u_path == 1'(p));
       if (load[p]) begin
         phase_next[p] = next_index[p] - 6'd16 - load_tau[p];
-      end else if (tau_step && (u_path == 1'(p)) && tau_up) begin
-        phase_next[p] = base - 6'd1;
-      end else if (tau_step && (u_path == 1'(p)) && tau_down) begin
-        phase_next[p] = base + 6'd1;
+      end else if (late_more) begin
+        phase_next[p] = slice_phase(base, stepping, step_plus);
+      end else if (late_less) begin
+        phase_next[p] = slice_phase(base, stepping, step_minus);
       end else begin
-        phase_next[p] = base;
+        phase_next[p] = slice_phase(base, stepping, step_same);
       end
     end
   end
