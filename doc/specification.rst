@@ -185,7 +185,7 @@ Symbol peak
   Valid metrics are taken in blocks of N + G samples, starting with the first valid one after a clear. In each block the largest metric is kept with its position in the block (0 to N+G-1) and its phase. A later equal metric does not replace it. At the end of a block these three are published in ``GCOR_RES0`` and ``GCOR_RES1``, the block count advances modulo 256 (the first block reads 1), and the interrupt bit ``gcor_block`` is set.
 
 Clear
-  S, h, the block and the published results are cleared when a commit changes N, G or ``ring_src``, when ``gcor_en`` or ``capture`` turns on, and when the engine leaves park. The new setting applies from the next ring sample. Without this the moving sum would keep a permanent error, or would multiply samples across a gap in time.
+  S, h, the block and the published results are cleared when a commit changes N, G or ``ring_src``, when ``gcor_en`` or ``capture`` turns on, and when the engine leaves park. The new setting applies from the next ring sample. The configuration engine makes the test one cycle ahead, against a copy of the settings that the correlator saw at its last clock edge, and passes it on as one registered flag. Without this the moving sum would keep a permanent error, or would multiply samples across a gap in time.
 
 Reads of the ring
   For each sample the correlator needs x(n-N), and, once h >= N + G, x(n-G) and x(n-G-N). It reads whole words, three words per four samples, and never reads a sample older than its history.
@@ -225,6 +225,8 @@ reset                effect
 ``acq_rst_n`` alone  Clears the engine: configuration copy to reset values (parked), tracking, search, ring pointers, guard correlator, interrupt status, and both sides of both handshakes. The APB registers keep their values. While it is asserted, and until its release has been synchronized into ``pclk``, ``COMMIT`` writes and reads of engine registers are refused with ``apb_pslverr``, and both ``ready`` outputs are 0.
 ===================  ===================================================================================
 
+The ``acq_rst_n`` synchronizer has one first stage and one copy of its second stage per unit, all loaded at the same edge. Every unit therefore leaves reset at the same edge, the second after ``acq_rst_n`` rises, and each copy's reset tree spans only its own unit.
+
 In ``scan_mode`` the resets come straight from the pins, bypassing the synchronizers.
 
 Corner cases
@@ -263,13 +265,15 @@ units                  ``u_clk``              ``*_idle`` flags, used by the park
 ``u_apb_engine``       all                    configuration copy ``cfg_*``, one-cycle commands ``cmd_*``, read address ``rd_addr``
 units                  ``u_apb_engine``       status flops, read port data (two cycles after ``rd_addr``), interrupt pulses ``irq_*``
 ``u_sin``              ``u_win``, ``u_ring``  accepted samples per stream with their index (``live_sat_*``, ``live_ter_*``)
-``u_sin``              ``u_seq``              ``live_sat_valid`` and ``live_ter_valid``, from which the scheduler raises tracking requests
+``u_sin``              ``u_seq``              two kept copies each of ``live_sat_valid`` and ``live_ter_valid``, from which the scheduler raises tracking requests
 ``u_sin``              ``u_trk``              18-sample live window per stream and the index of its newest sample
 ``u_trk``              ``u_seq``, lanes       tracking operands per path: the early and late samples, the chip slice and the phasor index
 ``u_seq``              ``u_trk``, lanes       tracking grant per path (``trk_ack_*``)
 ``u_hyp``              ``u_trk``              tracking read port, and a flag per path when its entries are written
 ``u_ring``             ``u_win``              replay word read (request, grant, data three cycles later), base word B
 ``u_ring``             ``u_gcor``             guard read (request, grant, data), new ring sample with its history clear
+``u_apb_engine``       ``u_gcor``             ``cfg_gcor_change``, the registered test for a clear by configuration
+``u_clk``              ``u_apb_engine``       ``gcor_enable``, the guard correlator's root gate enable
 ``u_lane``             ``u_peak``             segment-3 sums from the add stage, with offset and hypothesis
 =====================  =====================  ======================================================================================
 
@@ -278,7 +282,7 @@ Lanes
 
 ``LANES`` is 4. The first synthesis (run r01 of the run records, commit 8bb4179) gave 81,293 cells at four lanes, of which 72,187 are logic cells (buffers and tie cells left out) and 9,746 are flops. Each lane is about 8,550 cells, so even four lanes are about 2.4 times the plan's estimate of 33,000, and five or six lanes would only move further from it. Four is therefore both the smallest allowed value and the one nearest the estimate, and five and six were not built. At four lanes an offset takes 12 cycles (48/L), which the bench measures as ``search_offset_cycles``.
 
-The scheduler's decision is registered before it reaches the lanes, together with the window's segment, already turned by its chips. The tracking grant is registered inside each lane, in nine copies: eight drive the operand select of two samples each, and one the control fields. The scheduler raises a tracking request itself from the live sample and the path's enable, and keeps its own copy of the pending flags, so the decision does not wait for the tracking controller. The window's segment select comes from eight copies of the segment register and its quarter turn from a register that holds the current segment's chips. A lane then has four stages: issue, correlate, rotate with the entry read beside it, and add. The accumulate loop is one cycle: the read register, the 16-bit saturating adder and the write-to-read bypass mux feed the read register again, because the next segment of a hypothesis is in the read stage while the previous one is in the add stage. No multicycle path is used.
+The scheduler's decision is registered before it reaches the lanes, together with the window's segment, already turned by its chips. The tracking grant is registered inside each lane, in nine copies: eight drive the operand select of two samples each, and one the control fields. The scheduler raises a tracking request itself from the live sample and the path's enable, and keeps its own copy of the pending flags, so the decision does not wait for the tracking controller. It forms the request twice, once for its own issue decision and once for the grant to the lanes and the tracking controller, each from its own copies of the live flags, the pending flags and the hypothesis flag. The window's segment select comes from eight copies of the segment register and its quarter turn from a register that holds the current segment's chips, with the following segment's chips held beside it. The issue fields and the turned segment load whenever an offset is in progress or may start, so a tracking cycle loads them one cycle early with the values of the search issue that follows it. The window shifts on the registered last-segment flag, and its enable is a register too. A lane then has four stages: issue, correlate, rotate with the entry read beside it, and add. The accumulate loop is one cycle: the read register, the 16-bit saturating adder and the write-to-read bypass mux feed the read register again, because the next segment of a hypothesis is in the read stage while the previous one is in the add stage. No multicycle path is used.
 
 Hypothesis file
 ---------------
