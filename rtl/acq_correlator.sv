@@ -2,9 +2,9 @@
 // the issue and correlate stages. Every chip conjugate equals (1 - j) times a
 // quarter turn u, so samples arrive already turned by their u and we add them
 // into Y here. The rotator applies the (1 - j) factor, so the segment sum
-// c = (Yi + Yq) + j(Yq - Yi) is never formed on its own. The first 3:2 level
-// runs before the issue register, which holds its outputs instead of the
-// samples.
+// c = (Yi + Yq) + j(Yq - Yi) is never formed on its own. The first two 3:2
+// levels run before the issue register, which holds their outputs instead
+// of the samples.
 
 module acq_correlator (
   input  logic         clk,
@@ -53,14 +53,10 @@ module acq_correlator (
     return result;
   endfunction
 
-  // Remaining levels to a carry-save pair. The extra operand holds the last
-  // +1 and the -4096 that undoes the inverted sign bits of the 16 terms.
-  function automatic logic [27:0] later_levels(logic [103:0] first, logic [15:5] negate);
+  // Second level: three 3:2 counters on the first level's words 0 to 8
+  function automatic logic [111:0] second_level(logic [103:0] first, logic [7:5] negate);
     logic [10:0][13:0] level1;
     logic [7:0][13:0]  level2;
-    logic [5:0][13:0]  level3;
-    logic [3:0][13:0]  level4;
-    logic [2:0][13:0]  level5;
     logic [27:0] result;
 
     for (int g = 0; g < 5; g++) begin
@@ -76,6 +72,19 @@ module acq_correlator (
     end
     level2[6] = level1[9];
     level2[7] = level1[10];
+    return level2;
+  endfunction
+
+  // Remaining levels to a carry-save pair. The extra operand holds the last
+  // +1 and the -4096 that undoes the inverted sign bits of the 16 terms.
+  function automatic logic [27:0] later_levels(logic [111:0] second, logic [15:8] negate);
+    logic [7:0][13:0]  level2;
+    logic [5:0][13:0]  level3;
+    logic [3:0][13:0]  level4;
+    logic [2:0][13:0]  level5;
+    logic [27:0] result;
+
+    level2 = second;
 
     for (int g = 0; g < 2; g++) begin
       result = csa(level2[3*g], level2[3*g+1], level2[3*g+2], negate[8+g]);
@@ -104,10 +113,10 @@ module acq_correlator (
   logic [143:0] terms_q;
   logic [15:0]  negate_i;
   logic [15:0]  negate_q;
-  logic [103:0] first_i;
-  logic [103:0] first_q;
-  logic [15:5]  late_negate_i;
-  logic [15:5]  late_negate_q;
+  logic [111:0] second_i;
+  logic [111:0] second_q;
+  logic [15:8]  late_negate_i;
+  logic [15:8]  late_negate_q;
   logic [27:0]  pair_i;
   logic [27:0]  pair_q;
 
@@ -124,20 +133,20 @@ module acq_correlator (
   // Issue register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_i <= '0;
-      first_q <= '0;
+      second_i <= '0;
+      second_q <= '0;
       late_negate_i <= '0;
       late_negate_q <= '0;
     end else if (load) begin
-      first_i <= first_level(terms_i, negate_i[4:0]);
-      first_q <= first_level(terms_q, negate_q[4:0]);
-      late_negate_i <= negate_i[15:5];
-      late_negate_q <= negate_q[15:5];
+      second_i <= second_level(first_level(terms_i, negate_i[4:0]), negate_i[7:5]);
+      second_q <= second_level(first_level(terms_q, negate_q[4:0]), negate_q[7:5]);
+      late_negate_i <= negate_i[15:8];
+      late_negate_q <= negate_q[15:8];
     end
   end
 
-  assign pair_i = later_levels(first_i, late_negate_i);
-  assign pair_q = later_levels(first_q, late_negate_q);
+  assign pair_i = later_levels(second_i, late_negate_i);
+  assign pair_q = later_levels(second_q, late_negate_q);
 
   // Final adders
   acq_prefix_adder #(.WIDTH(14)) u_add_i (

@@ -134,7 +134,7 @@ module acq_lane #(
   end
 
   // Issue register
-  // The operands themselves are held in the correlator, after its first 3:2 level.
+  // The operands themselves are held in the correlator, after its first two 3:2 levels.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correlate_valid <= 1'b0;
