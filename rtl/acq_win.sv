@@ -60,6 +60,7 @@ module acq_win (
   logic [1:0]  skip;
   logic        head_valid;
   logic [1:0]  head_pointer;
+  logic        head_last;
   logic [63:0] head_word;
   logic        next_valid;
   logic [63:0] next_word;
@@ -86,7 +87,7 @@ module acq_win (
   assign available = live ? pending_valid : head_valid;
   assign next_sample = live ? pending_sample : head_word[16*head_pointer +: 16];
   assign shift = win_enable & available & ((filled != 7'd64) | ~win_ready | win_advance);
-  assign head_done = ~live & shift & (head_pointer == 2'd3);
+  assign head_done = ~live & shift & head_last;
 
   // Replay requests
   // A word is requested only while a buffer place is free for it, counting
@@ -122,11 +123,14 @@ module acq_win (
 
   // Prefetch buffer
   // The first word of a replay starts at the sample that SEARCH_FIRST picks in it.
+  // head_last flags head_pointer at 3 in a register of its own, so the
+  // end-of-word test does not wait behind the pointer's sample select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_word <= 1'b0;
       head_valid <= 1'b0;
       head_pointer <= '0;
+      head_last <= 1'b0;
       head_word <= '0;
       next_valid <= 1'b0;
       next_word <= '0;
@@ -136,6 +140,7 @@ module acq_win (
       next_valid <= 1'b0;
     end else if (head_done) begin
       head_pointer <= 2'd0;
+      head_last <= 1'b0;
       if (next_valid) begin
         head_word <= next_word;
         next_valid <= word_arrive;
@@ -150,11 +155,13 @@ module acq_win (
     end else begin
       if (shift & ~live) begin
         head_pointer <= head_pointer + 2'd1;
+        head_last <= (head_pointer == 2'd2);
       end
       if (word_arrive & ~head_valid) begin
         head_valid <= 1'b1;
         head_word <= replay_data;
         head_pointer <= first_word ? skip : 2'd0;
+        head_last <= first_word & (skip == 2'd3);
         first_word <= 1'b0;
       end else if (word_arrive) begin
         next_valid <= 1'b1;
