@@ -266,20 +266,25 @@ module acq_peak (
   // Copy read port
   // An empty place or an address past the list reads 0.
   // The address is registered first, because it comes from the APB engine,
-  // and we register it decoded, so the entry select starts from flops.
+  // and we register it decoded, so the entry select starts from flops. Each
+  // place's select is qualified by its valid flag, so an empty place adds
+  // nothing and the valid flag only sets the word's top bit.
   logic [15:0] read_select;
+  logic [15:0] read_hit;
   logic        read_word;
   logic [32:0] read_entry;
   logic        read_valid;
 
+  assign read_hit = read_select & frozen_valid;
+
   always_comb begin
     read_entry = '0;
     for (int i = 0; i < 16; i++) begin
-      read_entry = read_entry | (frozen[i] & {33{read_select[i]}});
+      read_entry = read_entry | (frozen[i] & {33{read_hit[i]}});
     end
   end
 
-  assign read_valid = |(read_select & frozen_valid);
+  assign read_valid = |read_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -294,12 +299,10 @@ module acq_peak (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_rd_data <= '0;
-    end else if (!read_valid) begin
-      cand_rd_data <= '0;
     end else if (read_word) begin
       cand_rd_data <= {19'd0, read_entry[16:4]};
     end else begin
-      cand_rd_data <= {1'b1, 11'd0, read_entry[3:0], read_entry[32:17]};
+      cand_rd_data <= {read_valid, 11'd0, read_entry[3:0], read_entry[32:17]};
     end
   end
 
