@@ -369,36 +369,47 @@ module acq_apb_engine (
   logic        search_port;
   logic [31:0] status_data;
   logic [31:0] status_q;
+  logic [13:0] status_select;
+  logic        count_word;
 
   assign search_port = word[7];
   assign sw_rd_addr = word[3:0];
   assign cand_rd_addr = {1'b0, word[4:1]};
   assign cand_rd_word = word[0];
 
+  // Status select
+  // The word is held for the whole read, so its decode is registered with
+  // it, one-hot over the status words, and the select starts from flops.
+  logic [31:0] status_word [14];
+
+  assign status_word[0] = {16'd0, ho_seq, 2'd0, active_path, ter_lock, sat_lock, bist_active, search_busy, parked};
+  assign status_word[1] = {26'd0, irq_status};
+  assign status_word[2] = {ring_count[11], 8'd0, ring_base, 1'b0, ring_wptr};
+  assign status_word[3] = {20'd0, ring_count};
+  assign status_word[4] = {4'd0, gcor_phase, gcor_metric};
+  assign status_word[5] = {gcor_published, gcor_valid_now, 6'd0, gcor_blocks, 3'd0, gcor_position};
+  assign status_word[6] = {8'd0, search_cycles};
+  assign status_word[7] = {18'd0, search_done_count};
+  assign status_word[8] = {sat_freq, sat_phase, 2'd0, sat_tau};
+  assign status_word[9] = {ter_freq, ter_phase, 2'd0, ter_tau};
+  assign status_word[10] = {6'd0, sat_lock_count, sat_dll, sat_metric};
+  assign status_word[11] = {6'd0, ter_lock_count, ter_dll, ter_metric};
+  assign status_word[12] = {16'd0, sat_count};
+  assign status_word[13] = {16'd0, ter_count};
+
   always_comb begin
-    case (word)
-      10'h040: status_data = {16'd0, ho_seq, 2'd0, active_path, ter_lock, sat_lock, bist_active, search_busy, parked};
-      10'h041: status_data = {26'd0, irq_status};
-      10'h042: status_data = {ring_count[11], 8'd0, ring_base, 1'b0, ring_wptr};
-      10'h043: status_data = {20'd0, ring_count};
-      10'h044: status_data = {4'd0, gcor_phase, gcor_metric};
-      10'h045: status_data = {gcor_published, gcor_valid_now, 6'd0, gcor_blocks, 3'd0, gcor_position};
-      10'h046: status_data = {8'd0, search_cycles};
-      10'h047: status_data = {18'd0, search_done_count};
-      10'h048: status_data = {sat_freq, sat_phase, 2'd0, sat_tau};
-      10'h049: status_data = {ter_freq, ter_phase, 2'd0, ter_tau};
-      10'h04A: status_data = {6'd0, sat_lock_count, sat_dll, sat_metric};
-      10'h04B: status_data = {6'd0, ter_lock_count, ter_dll, ter_metric};
-      10'h04C: status_data = {16'd0, sat_count};
-      10'h04D: status_data = {16'd0, ter_count};
-      default: status_data = '0;
-    endcase
+    status_data = '0;
+    for (int k = 0; k < 14; k++) begin
+      status_data = status_data | (status_word[k] & {32{status_select[k]}});
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_state <= READ_IDLE;
       word <= '0;
+      status_select <= '0;
+      count_word <= 1'b0;
       wait_count <= '0;
       search_ran <= 1'b0;
       read_ack <= 1'b0;
@@ -413,6 +424,10 @@ module acq_apb_engine (
         READ_IDLE: begin
           if (engine_alive && read_req_s) begin
             word <= read_word;
+            for (int k = 0; k < 14; k++) begin
+              status_select[k] <= (read_word == 10'h040 + 10'(k));
+            end
+            count_word <= (read_word == 10'h0E0);
             wait_count <= '0;
             search_ran <= 1'b1;
             read_state <= READ_WAIT;
@@ -427,7 +442,7 @@ module acq_apb_engine (
             if (!search_port) begin
               read_data <= status_q;
             end else if (search_ran && tick_search) begin
-              if (word == 10'h0E0) begin
+              if (count_word) begin
                 read_data <= {27'd0, cand_count};
               end else if (word[6]) begin
                 read_data <= cand_rd_data;
