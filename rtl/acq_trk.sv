@@ -271,6 +271,8 @@ module acq_trk (
   logic [15:0]        phase_now;
   logic [15:0]        freq_now;
   logic [7:0]         dll_now;
+  logic [7:0]         dll_plus;
+  logic [7:0]         dll_minus;
   logic               load_seen;
 
   function automatic logic [16:0] energy17(logic signed [16:0] vi, logic signed [16:0] vq);
@@ -315,6 +317,8 @@ module acq_trk (
       phase_now <= '0;
       freq_now <= '0;
       dll_now <= '0;
+      dll_plus <= 8'd1;
+      dll_minus <= 8'hFF;
       load_seen <= 1'b0;
     end else begin
       late_read <= start;
@@ -347,6 +351,8 @@ module acq_trk (
         phase_now <= phase[read_path];
         freq_now <= freq[read_path];
         dll_now <= dll[read_path];
+        dll_plus <= (dll[read_path] == 8'h7F) ? 8'h7F : dll[read_path] + 8'd1;
+        dll_minus <= (dll[read_path] == 8'h80) ? 8'h80 : dll[read_path] - 8'd1;
         load_seen <= load[read_path];
       end
 
@@ -363,8 +369,6 @@ module acq_trk (
   logic [15:0]        phase_stepped;
   logic signed [17:0] freq_sum;
   logic [15:0]        freq_next;
-  logic [7:0]         dll_plus;
-  logic [7:0]         dll_minus;
   logic [7:0]         dll_next;
   logic               late_more;
   logic               late_less;
@@ -413,8 +417,8 @@ module acq_trk (
   // Integrator and timing step
   // The integrator moves by at most one, so the threshold test is made on
   // all three outcomes beside the energy compare, which then picks one.
-  assign dll_plus = (dll_now == 8'h7F) ? 8'h7F : dll_now + 8'd1;
-  assign dll_minus = (dll_now == 8'h80) ? 8'h80 : dll_now - 8'd1;
+  // Its saturating neighbours dll_plus and dll_minus are registered beside
+  // dll_now, so the threshold tests start from flops.
   assign step_plus = timing_step(dll_plus, cfg_dll_thr);
   assign step_minus = timing_step(dll_minus, cfg_dll_thr);
   assign step_same = timing_step(dll_now, cfg_dll_thr);
