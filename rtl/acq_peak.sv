@@ -243,6 +243,10 @@ module acq_peak (
 
   // Frozen copy
   // A start in the same cycle acts first, so the copy is then empty.
+  logic [15:0] frozen_valid_next;
+
+  assign frozen_valid_next = cmd_freeze ? (cmd_search_start ? 16'd0 : list_valid) : frozen_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frozen_valid <= '0;
@@ -254,7 +258,7 @@ module acq_peak (
     end else begin
       irq_freeze_done <= cmd_freeze;
       if (cmd_freeze) begin
-        frozen_valid <= cmd_search_start ? 16'd0 : list_valid;
+        frozen_valid <= frozen_valid_next;
         for (int i = 0; i < 16; i++) begin
           frozen[i] <= list[i];
         end
@@ -267,15 +271,13 @@ module acq_peak (
   // An empty place or an address past the list reads 0.
   // The address is registered first, because it comes from the APB engine,
   // and we register it decoded, so the entry select starts from flops. Each
-  // place's select is qualified by its valid flag, so an empty place adds
-  // nothing and the valid flag only sets the word's top bit.
-  logic [15:0] read_select;
+  // place's select is qualified by its valid flag as the copy will hold it
+  // after this edge, so an empty place adds nothing and the valid flag only
+  // sets the word's top bit.
   logic [15:0] read_hit;
   logic        read_word;
   logic [32:0] read_entry;
   logic        read_valid;
-
-  assign read_hit = read_select & frozen_valid;
 
   always_comb begin
     read_entry = '0;
@@ -288,10 +290,10 @@ module acq_peak (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_select <= '0;
+      read_hit <= '0;
       read_word <= 1'b0;
     end else begin
-      read_select <= cand_rd_addr[4] ? 16'd0 : 16'd1 << cand_rd_addr[3:0];
+      read_hit <= (cand_rd_addr[4] ? 16'd0 : 16'd1 << cand_rd_addr[3:0]) & frozen_valid_next;
       read_word <= cand_rd_word;
     end
   end
