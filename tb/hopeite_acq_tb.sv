@@ -452,12 +452,13 @@ module hopeite_acq_tb;
     end
   end
 
-  // acq_clk outputs: known after reset, 0 during reset
+  // acq_clk outputs: known after reset, 0 during reset. Assertion is
+  // asynchronous, so the first falling edge after it already counts.
   always @(negedge acq_clk) begin
     if (!acq_rst_n) begin
       acq_reset_seen = 1'b1;
       acq_reset_low++;
-      if (acq_reset_low >= 2) begin
+      if (acq_reset_low >= 1) begin
         if ({sat_ready, ter_ready, ho_valid, ho_path, ho_seq, trk_sat_sym, trk_sat_upd, trk_sat_timing, trk_sat_freq,
              trk_sat_phase, trk_sat_metric, trk_sat_lock, trk_ter_sym, trk_ter_upd, trk_ter_timing, trk_ter_freq,
              trk_ter_phase, trk_ter_metric, trk_ter_lock} !== '0)
