@@ -72,26 +72,10 @@ module hopeite_acq (
   localparam int LANES = 4;
 
   // resets
-  // acq_rst_n is released through one copy of the second synchronizer
-  // stage per unit, in the order of the instances below.
-  localparam int RESET_CLK = 0;
-  localparam int RESET_SIN = 1;
-  localparam int RESET_RING = 2;
-  localparam int RESET_GCOR = 3;
-  localparam int RESET_WIN = 4;
-  localparam int RESET_SEQ = 5;
-  localparam int RESET_LANE = 6;
-  localparam int RESET_HYP = 10;
-  localparam int RESET_PEAK = 11;
-  localparam int RESET_TRK = 12;
-  localparam int RESET_ENGINE = 13;
+  logic rst_n;
+  logic apb_rst_n;
 
-  logic [13:0] rst_n;
-  logic        apb_rst_n;
-
-  acq_reset_sync #(
-    .COPIES (14)
-  ) u_rst_acq (
+  acq_reset_sync u_rst_acq (
     .clk       (acq_clk),
     .rst_n_in  (acq_rst_n),
     .scan_mode (scan_mode),
@@ -168,7 +152,7 @@ module hopeite_acq (
 
   acq_clk u_clk (
     .clk            (acq_clk),
-    .rst_n          (rst_n[RESET_CLK]),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .cfg_park       (cfg_park),
@@ -213,7 +197,7 @@ module hopeite_acq (
 
   acq_sin u_sin (
     .clk             (clk_sin),
-    .rst_n           (rst_n[RESET_SIN]),
+    .rst_n           (rst_n),
     .sat_valid       (sat_valid),
     .sat_i           (sat_i),
     .sat_q           (sat_q),
@@ -260,7 +244,7 @@ module hopeite_acq (
 
   acq_ring u_ring (
     .clk               (clk_ring),
-    .rst_n             (rst_n[RESET_RING]),
+    .rst_n             (rst_n),
     .scan_mode         (scan_mode),
     .cfg_capture       (cfg_capture),
     .cfg_ring_src      (cfg_ring_src),
@@ -310,7 +294,7 @@ module hopeite_acq (
 
   acq_gcor u_gcor (
     .clk               (clk_gcor),
-    .rst_n             (rst_n[RESET_GCOR]),
+    .rst_n             (rst_n),
     .cfg_gcor_en       (cfg_gcor_en),
     .cfg_capture       (cfg_capture),
     .cfg_gcor_n        (cfg_gcor_n),
@@ -367,7 +351,7 @@ module hopeite_acq (
   // search window
   acq_win u_win (
     .clk               (clk_search),
-    .rst_n             (rst_n[RESET_WIN]),
+    .rst_n             (rst_n),
     .cmd_search_start  (cmd_search_start),
     .cfg_search_live   (cfg_search_live),
     .cfg_search_src    (cfg_search_src),
@@ -399,7 +383,7 @@ module hopeite_acq (
   // scheduler
   acq_seq u_seq (
     .clk               (clk_search),
-    .rst_n             (rst_n[RESET_SEQ]),
+    .rst_n             (rst_n),
     .cmd_search_start  (cmd_search_start),
     .cmd_search_stop   (cmd_search_stop),
     .cfg_search_count  (cfg_search_count),
@@ -477,7 +461,7 @@ module hopeite_acq (
     .LANE (0)
   ) u_lane0 (
     .clk            (clk_search),
-    .rst_n          (rst_n[RESET_LANE + 0]),
+    .rst_n          (rst_n),
     .issue_search   (issue_search),
     .issue_segment  (issue_segment),
     .issue_slot     (issue_slot),
@@ -499,7 +483,7 @@ module hopeite_acq (
     .LANE (1)
   ) u_lane1 (
     .clk            (clk_search),
-    .rst_n          (rst_n[RESET_LANE + 1]),
+    .rst_n          (rst_n),
     .issue_search   (issue_search),
     .issue_segment  (issue_segment),
     .issue_slot     (issue_slot),
@@ -521,7 +505,7 @@ module hopeite_acq (
     .LANE (2)
   ) u_lane2 (
     .clk            (clk_search),
-    .rst_n          (rst_n[RESET_LANE + 2]),
+    .rst_n          (rst_n),
     .issue_search   (issue_search),
     .issue_segment  (issue_segment),
     .issue_slot     (issue_slot),
@@ -543,7 +527,7 @@ module hopeite_acq (
     .LANE (3)
   ) u_lane3 (
     .clk            (clk_search),
-    .rst_n          (rst_n[RESET_LANE + 3]),
+    .rst_n          (rst_n),
     .issue_search   (issue_search),
     .issue_segment  (issue_segment),
     .issue_slot     (issue_slot),
@@ -570,7 +554,7 @@ module hopeite_acq (
 
   acq_hyp u_hyp (
     .clk          (clk_search),
-    .rst_n        (rst_n[RESET_HYP]),
+    .rst_n        (rst_n),
     .wr_en        (lane_wr_en),
     .wr_addr      (lane_wr_addr),
     .wr_data      (lane_wr_data),
@@ -593,7 +577,7 @@ module hopeite_acq (
 
   acq_peak u_peak (
     .clk              (clk_search),
-    .rst_n            (rst_n[RESET_PEAK]),
+    .rst_n            (rst_n),
     .cmd_search_start (cmd_search_start),
     .cmd_search_stop  (cmd_search_stop),
     .cmd_freeze       (cmd_freeze),
@@ -635,7 +619,7 @@ module hopeite_acq (
 
   acq_trk u_trk (
     .clk                 (clk_trk),
-    .rst_n               (rst_n[RESET_TRK]),
+    .rst_n               (rst_n),
     .unpark              (unpark),
     .cfg_trk_sat_en      (cfg_trk_sat_en),
     .cfg_trk_ter_en      (cfg_trk_ter_en),
@@ -779,7 +763,7 @@ module hopeite_acq (
   // APB crossings, engine side
   acq_apb_engine u_apb_engine (
     .clk                 (acq_clk),
-    .rst_n               (rst_n[RESET_ENGINE]),
+    .rst_n               (rst_n),
     .apb_alive           (apb_alive),
     .gcor_enable         (gcor_enable),
     .hold_ctrl           (hold_ctrl),
