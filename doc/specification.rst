@@ -225,7 +225,7 @@ reset                effect
 ``acq_rst_n`` alone  Clears the engine: configuration copy to reset values (parked), tracking, search, ring pointers, guard correlator, interrupt status, and both sides of both handshakes. The APB registers keep their values. While it is asserted, and until its release has been synchronized into ``pclk``, ``COMMIT`` writes and reads of engine registers are refused with ``apb_pslverr``, and both ``ready`` outputs are 0.
 ===================  ===================================================================================
 
-The ``acq_rst_n`` synchronizer has one first stage and one copy of its second stage per unit, all loaded at the same edge. Every unit therefore leaves reset at the same edge, the second after ``acq_rst_n`` rises, and each copy's reset tree spans only its own unit.
+The ``acq_rst_n`` synchronizer has two stages, and every unit leaves reset at the same edge, the second after ``acq_rst_n`` rises.
 
 In ``scan_mode`` the resets come straight from the pins, bypassing the synchronizers.
 
