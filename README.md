@@ -33,7 +33,7 @@ Slack is at the slow corner for setup and at the fast corner for hold, read by t
 | offset throughput | 48/L = 12 cycles | `search_offset_cycles` 12, `offset_cycles` 13.846 | 5ac7725 | met |
 | tracking latency | at most 10 cycles | `track_latency_cycles` 9 | 5ac7725 | met |
 | coverage | lines and branches at least 90% | 99.89% lines, 99.42% branches | 5ac7725 | met |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20; seven survivors listed in the testbench notes (Testbench, Surviving mutants) | 5ac7725 | met, survivors open |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; eight survivors listed in the testbench notes (Testbench, Surviving mutants) | 2baf571 | met, survivors open |
 | idle power | at most 15% of full load | 1.06% on the synthesized netlist without parasitics or a clock tree (an estimate) | 8bb4179 | open until the final netlist |
 
 ## Closed and open
@@ -42,6 +42,7 @@ Closed: the specification, interface and review table; the bit-exact reference m
 
 Open:
 
+* A second round of RTL path fixes (the scheduler's issue decision and requests, the correlator's second 3:2 level, the tracking chip slice and integrator, the guard correlator's registered clear, the peak detector's and the engine's read selects) is in the RTL since commit 2baf571. Its own placements at 4 threads went from -0.988 to -0.576 ns, and it has no run record yet.
 * Setup slack after placement meets about -0.36 ns only narrowly: -0.332 ns at 8 threads (r08) and -0.766 ns at 4 threads (r07) on the same RTL, so the worst paths (the scheduler's `segment_chips`, the guard metric, the tracking controller's `chip_phase`, the ring's far bank enable) still need RTL work. They are listed in the run records (Runs, r07 and r08).
 * The ring's wiring overflowed the global router over the SRAM rows, where no vertical layer is free. Fixed capture registers and select cells in the channels, per-channel buffers for the shared buses and chains that walk each closed channel brought the overflow from 21,433 (r03) to 9,873 (r07), and wider channels (100 and 120 um) and a wider column gap (100 um) to 541 (r09). No run has been routed in detail yet.
 * The clock tree: the first tree (r06) balanced the registers against the SRAMs' insertion delay with long delay-buffer chains (up to 13.8 ns of latency). With that balancing off (r07) latency is 0.53 to 4.97 ns, and after the setup repair the slack was -0.382 ns, but hold repair met 4,795 failing endpoints (-2.154 ns), mostly scan links between flops of different gated groups, and was stopped.
