@@ -15,6 +15,8 @@ r06   6c21051  clock tree, stopped    -0.820 ns   -77.1 ns   +0.052 ns   10,895 
 r07   5ac7725  clock tree, stopped    -0.766 ns   -28.3 ns   +0.038 ns   9,873     none   1.332 mm2     87,995
 r08   470217b  placement (CI)         -0.332 ns   -9.9 ns    +0.045 ns   (e)       none   1.332 mm2     87,999
 r09   (f)      placement, GR probe    -0.843 ns   -69.2 ns   +0.046 ns   541       none   (c)           (c)
+r10   5432ca8  placement (CI)         -1.092 ns   -165.6 ns  +0.045 ns   (g)       none   1.332 mm2     87,962
+r11   2028c6d  placement (CI)         -0.867 ns   -34.8 ns   +0.045 ns   (h)       none   1.331 mm2     88,941
 ====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
 
 (a) Only the placement report's short global route was run, with 11,299 congested places.
@@ -23,6 +25,8 @@ r09   (f)      placement, GR probe    -0.843 ns   -69.2 ns   +0.046 ns   541    
 (d) Commit a8657e6 with the channel buffer grouping of 461e4ff.
 (e) Only the placement report's short global route was run, with 5,777 congested places.
 (f) Commit 2588a33 with the channel widths of the commit that follows it, at 4 threads.
+(g) Only the placement report's short global route was run, with 470 congested places.
+(h) Only the placement report's short global route was run, with 393 congested places.
 
 r01: first synthesis and placement
 ----------------------------------
@@ -139,3 +143,12 @@ The south channel was widened from the plan's 70 um to 100 um, the middle channe
   Total          2477971        855455           34.52%             5 /  8 / 541
 
 The die is unchanged (2,592.00 by 1,632.96 um) and the floorplan check passed at 50.2% utilization. Placement at 4 threads read -0.843 ns, within the spread seen between r07 and r08. These widths are now the floorplan's. No clock tree or detailed route has been run with them yet. The picture is ``r09_place.png``.
+
+r10 and r11: the wider channels placed by CI
+--------------------------------------------
+
+CI placed commit 5432ca8 (r07's RTL with the wider channels) at -1.092 ns, TNS -165.6 ns, and commit 2028c6d, which adds the second round of RTL path fixes, at -0.867 ns, TNS -34.8 ns, hold +0.045 ns and ``acq_clk`` at 122.6 MHz. The placement report's short global route found 470 and 393 congested places, against 5,777 in r08, and slack on its wires was -2.83 and -2.19 ns. So the wider channels settle the routing but cost the slack that r08 had: the worst paths of r11 are the tracking controller's ``chip_phase`` through its energy compare (-0.87 ns), and r10's were the scheduler's ``segment_chips`` from ``cmd_search_start`` through six fanout buffers (-1.09 ns)::
+
+  u_trk/chip_phase[30]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    6.30    7.16   -0.87 (VIOLATED)
+
+The target of about -0.36 ns after placement is therefore not met at the head of the branch. The second round of fixes also tried one synchronizer copy of the engine reset per unit, but the mutant "``u_rst_acq.stage2`` is never reset" then hit a unit without outputs and survived, and the mutant check fell to 25 of 30, below its bar, so the copies were taken out again. The bench now checks every ``acq_clk`` output at the first falling edge of a reset, since assertion is asynchronous. The picture of r11 is ``r11_place.png``.
