@@ -292,8 +292,10 @@ class Scenario:
     def source(self, path, source):
         self.sources[path] = source
 
-    def chunk(self, sat=0, ter=0, gaps=None, ter_gaps=None, ter_delay=0, lenient=False, first_gap=2):
-        """Offers sat and ter samples from a common start; same-cycle transfers go satellite first."""
+    def chunk(self, sat=0, ter=0, gaps=None, ter_gaps=None, ter_delay=0, lenient=False, first_gap=2, held=0):
+        """Offers sat and ter samples from a common start; same-cycle transfers go satellite first.
+        The last held transfers are returned as (path, sample) instead of going to the model, for a
+        timed commit that acts between them."""
         gaps = gaps or [15]
         ter_gaps = ter_gaps or gaps
         counts = (sat, ter)
@@ -310,10 +312,11 @@ class Scenario:
                 events.append((cycle, path, x))
         events.sort(key=lambda event: (event[0], event[1]))
         assert not self.cfg_bit("park"), "samples offered to a parked engine"
-        for _, path, x in events:
+        for _, path, x in events[:len(events) - held]:
             self.accept(path, x)
         mask = (1 if sat else 0) | (2 if ter else 0) | (4 if lenient else 0)
         self.op(OP_STREAM, mask, starts[SAT], starts[TER], sat << 16 | ter)
+        return [(path, x) for _, path, x in events[len(events) - held:]]
 
     def chunk_end(self, drain=DRAIN):
         self.op(OP_STREAM_END, drain)
@@ -594,15 +597,21 @@ def gcor():
     sc.special(SP_UNPARK_END)
     sc.gcor_check()
     sc.ring_check()
-    sc.stream_samples(ter=50)
+    sc.stream_samples(ter=49)
     sc.gcor_check()
     sc.ring_check()
 
-    # G to N/8 mid-run
+    # G to N/8 mid-run, loaded one edge after a sample is accepted, so that the sample reaches
+    # the correlator with the clear and is the first of the new history
     sc.wr(GCOR_CFG, 2 << 2)
-    sc.commit(load=True)
+    first = sc.chunk(ter=2, lenient=True, held=1)
+    sc.special(SP_COMMIT_AT, TER, -1, commit_word(load=True))
+    sc.chunk_end()
+    sc.apply_commit(load=True)
+    for path, x in first:
+        sc.accept(path, x)
     sc.gcor_check()
-    sc.stream_samples(ter=1151)
+    sc.stream_samples(ter=1150)
     sc.gcor_check()
     sc.stream_samples(ter=2)
     sc.gcor_check()
