@@ -10,6 +10,7 @@ package acq_tb_pkg;
   localparam logic [11:0] R_STATUS        = 12'h100;
   localparam logic [11:0] R_SEARCH_CYCLES = 12'h118;
   localparam logic [11:0] R_SEARCH_DONE   = 12'h11C;
+  localparam logic [11:0] R_SAT_COUNT     = 12'h130;
   localparam logic [11:0] R_HYP0          = 12'h200;
   localparam logic [11:0] R_CAND0         = 12'h300;
   localparam logic [11:0] R_CAND_COUNT    = 12'h380;
@@ -39,6 +40,7 @@ package acq_tb_pkg;
   localparam logic [7:0] OP_LAT_CLEAR  = 8'h11;
   localparam logic [7:0] OP_HOLD_IRQ   = 8'h12;
   localparam logic [7:0] OP_DONE       = 8'h13;
+  localparam logic [7:0] OP_COUNT_READS = 8'h14;
   localparam logic [7:0] OP_HEADER     = 8'hAA;
 
   // special sequences

@@ -42,6 +42,11 @@ module hopeite_acq_tb;
     acq_rise = $realtime;
   end
 
+  realtime pclk_rise = 0.0;
+
+  always @(posedge pclk)
+    pclk_rise = $realtime;
+
   // design ports
   logic        sat_valid = 1'b0;
   logic        sat_ready;
@@ -495,6 +500,7 @@ module hopeite_acq_tb;
   logic [31:0] rd_data = 32'd0;
   bit          rd_err = 1'b0;
   int          rd_waits = 0;
+  realtime     rd_ready_rise = 0.0;
 
   task automatic apb_setup(input bit write, input logic [11:0] addr, input logic [31:0] data);
     @(negedge pclk);
@@ -523,6 +529,7 @@ module hopeite_acq_tb;
     end else begin
       rd_data = apb_prdata;
       rd_err = apb_pslverr;
+      rd_ready_rise = pclk_rise;
       if (rd_err === 1'b1 && !apb_pwrite && rd_data !== 32'd0)
         fail($sformatf("refused read of 0x%03h returned 0x%08h, not 0", apb_paddr, rd_data));
     end
@@ -1157,6 +1164,39 @@ module hopeite_acq_tb;
     op_poll(R_COMMIT_STATUS, 32'h0, 32'h5, 40);
   endtask
 
+  // last acq_clk edge at or before time t
+  function automatic longint acq_edge_at(realtime t);
+    return cyc - longint'($ceil((acq_rise - t) / acq_period));
+  endfunction
+
+  function automatic int accepted_by(int p, longint last_edge);
+    int count = accepted[p];
+    while (count > 0 && accept_edge[p][(count - 1) % EDGE_SLOTS] > last_edge)
+      count--;
+    return count;
+  endfunction
+
+  // Reads of SAT_COUNT and TER_COUNT while the streams run. The engine holds a read's data
+  // from the rise of its acknowledge, which passes two pclk flops before pready rises, so
+  // the count must be one that stood between the setup edge and two pclk edges before pready.
+  task automatic count_reads(input int reads, input logic [1:0] paths);
+    for (int k = 0; k < reads; k++) begin
+      int      p = (paths == 2'b11) ? k % 2 : int'(paths == 2'b10);
+      realtime setup_edge;
+      int      low;
+      int      high;
+      apb_setup(1'b0, R_SAT_COUNT + 12'(4 * p), 32'd0);
+      setup_edge = pclk_rise;
+      apb_finish(APB_WAIT_MAX);
+      low = accepted_by(p, acq_edge_at(setup_edge));
+      high = accepted_by(p, acq_edge_at(rd_ready_rise - 40.0));
+      if (rd_err !== 1'b0 || rd_data[31:16] !== 16'd0 || (rd_data[15:0] - 16'(low)) > 16'(high - low))
+        fail($sformatf("%s_COUNT read 0x%08h (pslverr %0d), expected %0d to %0d", path_name[p].toupper(), rd_data,
+                       rd_err, low, high));
+      checked_reads++;
+    end
+  endtask
+
   // case script
   logic [127:0] op;
   logic [7:0]   code;
@@ -1402,6 +1442,8 @@ module hopeite_acq_tb;
             fail($sformatf("trk_%s latencies %0d to %0d: the sweep did not reach a spread of %0d",
                            path_name[p], lat_min[p], lat_max[p], arg_a));
         end
+
+      OP_COUNT_READS: count_reads(int'(arg_a), arg_b[1:0]);
 
       OP_LAT_CLEAR:
         for (int p = 0; p < 2; p++) begin

@@ -52,7 +52,7 @@ IRQ_LOCK_CHANGE = (0x08, 0x10)
 # bench operations
 OP_END, OP_WR, OP_RD, OP_COMMIT, OP_WAIT, OP_POLL, OP_STREAM, OP_STREAM_END = range(8)
 OP_TRK_END, OP_CANDS, OP_CANDS_ANY, OP_FIG_SEARCH, OP_MARK, OP_WAIT_IRQ, OP_SPECIAL = range(8, 15)
-OP_LAT_FIG, OP_LAT_SPREAD, OP_LAT_CLEAR, OP_HOLD_IRQ, OP_DONE = range(15, 20)
+OP_LAT_FIG, OP_LAT_SPREAD, OP_LAT_CLEAR, OP_HOLD_IRQ, OP_DONE, OP_COUNT_READS = range(15, 21)
 OP_HEADER = 0xAA
 SP_RESET_ACQ_READ, SP_RESET_ACQ_COMMIT, SP_RESET_APB_COMMIT, SP_RESET_APB_READ = 1, 2, 3, 4
 SP_PARK_WAIT, SP_UNPARK_BEGIN, SP_UNPARK_END, SP_BIST, SP_BUSY_REFUSAL, SP_CLIP_ENTRIES, SP_COMMIT_AT, SP_READ_RACE = range(5, 13)
@@ -715,8 +715,10 @@ def handover():
     sc.ctrl(park=0, sat_en=1, ter_en=1, trk_sat_en=1, trk_ter_en=1, ho_auto=1)
     sc.commit(load=True, loads=(SAT, TER))
 
-    # automatic handover as the satellite path fades
-    sc.stream_samples(sat=16 * symbol, ter=16 * symbol, ter_delay=7)
+    # automatic handover as the satellite path fades, with the sample counts read meanwhile
+    sc.chunk(sat=16 * symbol, ter=16 * symbol, ter_delay=7)
+    sc.op(OP_COUNT_READS, 60, 3)
+    sc.chunk_end()
     sc.trk_end()
     sc.status()
     sc.irq_check(0x3F)
