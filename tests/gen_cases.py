@@ -52,7 +52,7 @@ IRQ_LOCK_CHANGE = (0x08, 0x10)
 # bench operations
 OP_END, OP_WR, OP_RD, OP_COMMIT, OP_WAIT, OP_POLL, OP_STREAM, OP_STREAM_END = range(8)
 OP_TRK_END, OP_CANDS, OP_CANDS_ANY, OP_FIG_SEARCH, OP_MARK, OP_WAIT_IRQ, OP_SPECIAL = range(8, 15)
-OP_LAT_FIG, OP_LAT_SPREAD, OP_LAT_CLEAR, OP_HOLD_IRQ, OP_DONE = range(15, 20)
+OP_LAT_FIG, OP_LAT_SPREAD, OP_LAT_CLEAR, OP_HOLD_IRQ, OP_DONE, OP_COUNT_READS = range(15, 21)
 OP_HEADER = 0xAA
 SP_RESET_ACQ_READ, SP_RESET_ACQ_COMMIT, SP_RESET_APB_COMMIT, SP_RESET_APB_READ = 1, 2, 3, 4
 SP_PARK_WAIT, SP_UNPARK_BEGIN, SP_UNPARK_END, SP_BIST, SP_BUSY_REFUSAL, SP_CLIP_ENTRIES, SP_COMMIT_AT, SP_READ_RACE = range(5, 13)
@@ -292,8 +292,10 @@ class Scenario:
     def source(self, path, source):
         self.sources[path] = source
 
-    def chunk(self, sat=0, ter=0, gaps=None, ter_gaps=None, ter_delay=0, lenient=False, first_gap=2):
-        """Offers sat and ter samples from a common start; same-cycle transfers go satellite first."""
+    def chunk(self, sat=0, ter=0, gaps=None, ter_gaps=None, ter_delay=0, lenient=False, first_gap=2, held=0):
+        """Offers sat and ter samples from a common start; same-cycle transfers go satellite first.
+        The last held transfers are returned as (path, sample) instead of going to the model, for a
+        timed commit that acts between them."""
         gaps = gaps or [15]
         ter_gaps = ter_gaps or gaps
         counts = (sat, ter)
@@ -310,10 +312,11 @@ class Scenario:
                 events.append((cycle, path, x))
         events.sort(key=lambda event: (event[0], event[1]))
         assert not self.cfg_bit("park"), "samples offered to a parked engine"
-        for _, path, x in events:
+        for _, path, x in events[:len(events) - held]:
             self.accept(path, x)
         mask = (1 if sat else 0) | (2 if ter else 0) | (4 if lenient else 0)
         self.op(OP_STREAM, mask, starts[SAT], starts[TER], sat << 16 | ter)
+        return [(path, x) for _, path, x in events[len(events) - held:]]
 
     def chunk_end(self, drain=DRAIN):
         self.op(OP_STREAM_END, drain)
@@ -594,15 +597,21 @@ def gcor():
     sc.special(SP_UNPARK_END)
     sc.gcor_check()
     sc.ring_check()
-    sc.stream_samples(ter=50)
+    sc.stream_samples(ter=49)
     sc.gcor_check()
     sc.ring_check()
 
-    # G to N/8 mid-run
+    # G to N/8 mid-run, loaded one edge after a sample is accepted, so that the sample reaches
+    # the correlator with the clear and is the first of the new history
     sc.wr(GCOR_CFG, 2 << 2)
-    sc.commit(load=True)
+    first = sc.chunk(ter=2, lenient=True, held=1)
+    sc.special(SP_COMMIT_AT, TER, -1, commit_word(load=True))
+    sc.chunk_end()
+    sc.apply_commit(load=True)
+    for path, x in first:
+        sc.accept(path, x)
     sc.gcor_check()
-    sc.stream_samples(ter=1151)
+    sc.stream_samples(ter=1150)
     sc.gcor_check()
     sc.stream_samples(ter=2)
     sc.gcor_check()
@@ -706,8 +715,10 @@ def handover():
     sc.ctrl(park=0, sat_en=1, ter_en=1, trk_sat_en=1, trk_ter_en=1, ho_auto=1)
     sc.commit(load=True, loads=(SAT, TER))
 
-    # automatic handover as the satellite path fades
-    sc.stream_samples(sat=16 * symbol, ter=16 * symbol, ter_delay=7)
+    # automatic handover as the satellite path fades, with the sample counts read meanwhile
+    sc.chunk(sat=16 * symbol, ter=16 * symbol, ter_delay=7)
+    sc.op(OP_COUNT_READS, 60, 3)
+    sc.chunk_end()
     sc.trk_end()
     sc.status()
     sc.irq_check(0x3F)
