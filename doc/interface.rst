@@ -57,7 +57,7 @@ APB (north, ``pclk``)
 
 APB3 slave: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` [11:0], ``apb_pwdata`` [31:0] in; ``apb_prdata`` [31:0], ``apb_pready``, ``apb_pslverr`` out. ``apb_irq`` is a level interrupt, high while any bit of ``IRQ_STATUS`` and of ``IRQ_MASK`` are both 1.
 
-Registers in the ``pclk`` domain answer with no wait state. Reads of engine registers (address 0x100 and up) wait for the read handshake, about six ``pclk`` cycles. Byte addresses are word aligned. A transfer is refused with ``apb_pslverr`` = 1, in the same access cycle and without effect, when:
+Registers in the ``pclk`` domain answer with no wait state. Reads of engine registers (address 0x100 and up) wait for the read handshake, about six ``pclk`` cycles. The engine samples such a register on the ``acq_clk`` edge at which it raises its acknowledge, which reaches ``apb_pready`` through two ``pclk`` flops, so a counter read while the streams run returns a value between the count at the setup phase and the count two ``pclk`` edges before ``apb_pready``. Byte addresses are word aligned. A transfer is refused with ``apb_pslverr`` = 1, in the same access cycle and without effect, when:
 
 - the address is not in the map, or a read-only register is written;
 - a configuration register or ``COMMIT`` is written while ``COMMIT_STATUS.busy`` is 1;
