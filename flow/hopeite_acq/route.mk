@@ -7,3 +7,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 # Decap cells break Metal1 rules on this kit, so fill only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Global routing gives up on overflow after ten rounds and leaves what is
+# left to the detailed router, whose violations the sign-off's DRC counts
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_REPORT_METRICS = 1
