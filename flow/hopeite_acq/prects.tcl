@@ -3,12 +3,10 @@
 source [file join [file dirname [info script]] rootgates.tcl]
 source [file join [file dirname [info script]] zones.tcl]
 
-# Signal nets only: the tree builder rebuilds the clock nets, which
-# clock.tcl mends once the tree exists
-set cut [llength [zones::cut_off_nets SIGNAL]]
-set moved [zones::move_to_strip SIGNAL]
+set cut [llength [zones::cut_off_nets]]
+set moved [zones::move_to_strip]
 zones::legalize
-set buffered [zones::buffer_at_mouths sg13g2_buf_4 zone_buf SIGNAL]
+set buffered [zones::buffer_at_mouths sg13g2_buf_8 zone_buf]
 zones::legalize
 global_connect
-utl::info FLW 932 "Nets cut off by SRAM rows: $cut, cells moved to the strip: $moved, mouth buffers: $buffered, left: [llength [zones::cut_off_nets SIGNAL]]"
+utl::info FLW 932 "Nets cut off by SRAM rows: $cut, cells moved to the strip: $moved, mouth buffers: $buffered, left: [llength [zones::cut_off_nets]]"

@@ -125,10 +125,10 @@ proc zones::cut_off {net} {
   return 1
 }
 
-proc zones::cut_off_nets {{types {SIGNAL CLOCK}}} {
+proc zones::cut_off_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] in $types && [cut_off $net] } {
+    if { [cut_off $net] } {
       lappend nets $net
     }
   }
@@ -137,13 +137,13 @@ proc zones::cut_off_nets {{types {SIGNAL CLOCK}}} {
 
 # Movable cells in a closed zone that sit on a cut-off net go to the
 # strip, level with the zone's mouth
-proc zones::move_to_strip {{types {SIGNAL CLOCK}}} {
+proc zones::move_to_strip {} {
   variable strip_x
   variable mouths
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
-  foreach net [cut_off_nets $types] {
+  foreach net [cut_off_nets] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] } {
@@ -165,14 +165,14 @@ proc zones::move_to_strip {{types {SIGNAL CLOCK}}} {
 # A driver in a closed zone reaches every load outside it through a
 # buffer at the zone's west mouth. A driver elsewhere reaches the loads
 # of each closed zone through a buffer at that zone's mouth.
-proc zones::buffer_at_mouths {master_name prefix {types {SIGNAL CLOCK}}} {
+proc zones::buffer_at_mouths {master_name prefix} {
   variable strip_x
   variable mouths
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
   set count 0
-  foreach net [cut_off_nets $types] {
+  foreach net [cut_off_nets] {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       continue
