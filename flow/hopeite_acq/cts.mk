@@ -13,7 +13,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Port budgets follow the built tree, so timing repair waits for the SDC
 # to be read again with clock_tree_built set (clock.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(BLOCK_DIR)/prects.tcl
+export PRE_CTS_TCL = $(BLOCK_DIR)/rootgates.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

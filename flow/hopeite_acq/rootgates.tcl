@@ -32,7 +32,6 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 detailed_placement
 
-
 foreach gate $gates {
   lassign [$gate getLocation] gx gy
   utl::info FLW 931 [format "Root gate %s at (%.2f, %.2f)" [$gate getName] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]]
