@@ -17,6 +17,7 @@ r08   470217b  placement (CI)         -0.332 ns   -9.9 ns    +0.045 ns   (e)    
 r09   (f)      placement, GR probe    -0.843 ns   -69.2 ns   +0.046 ns   541       none   (c)           (c)
 r10   5432ca8  placement (CI)         -1.092 ns   -165.6 ns  +0.045 ns   (g)       none   1.332 mm2     87,962
 r11   2028c6d  placement (CI)         -0.867 ns   -34.8 ns   +0.045 ns   (h)       none   1.331 mm2     88,941
+r12   e20088a  global route, stopped  -0.46 ns    -5.25 ns   +0.05 ns    (i)       none   (c)           (c)
 ====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
 
 (a) Only the placement report's short global route was run, with 11,299 congested places.
@@ -27,6 +28,7 @@ r11   2028c6d  placement (CI)         -0.867 ns   -34.8 ns   +0.045 ns   (h)    
 (f) Commit 2588a33 with the channel widths of the commit that follows it, at 4 threads.
 (g) Only the placement report's short global route was run, with 470 congested places.
 (h) Only the placement report's short global route was run, with 393 congested places.
+(i) 2,023 overflowing places after 25 iterations. Slack is after the clock tree, on placement parasitics.
 
 r01: first synthesis and placement
 ----------------------------------
@@ -152,3 +154,19 @@ CI placed commit 5432ca8 (r07's RTL with the wider channels) at -1.092 ns, TNS -
   u_trk/chip_phase[30]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    6.30    7.16   -0.87 (VIOLATED)
 
 The target of about -0.36 ns after placement is therefore not met at the head of the branch. The second round of fixes also tried one synchronizer copy of the engine reset per unit, but the mutant "``u_rst_acq.stage2`` is never reset" then hit a unit without outputs and survived, and the mutant check fell to 25 of 30, below its bar, so the copies were taken out again. The bench now checks every ``acq_clk`` output at the first falling edge of a reset, since assertion is asynchronous. The picture of r11 is ``r11_place.png``.
+
+r12: a balanced clock tree, and the first full global route
+------------------------------------------------------------
+
+The head (commit e28c14d, r11's RTL and floorplan) was placed again at 8 threads and read -0.633 ns (TNS -44.3 ns, hold +0.043 ns), the same paths as r11 within the noise between runs. The clock tree was then built with the tree builder's insertion-delay balancing back on and the five root gates moved next to the ``acq_clk`` pin (commit e20088a). The 13.8 ns of latency in r06 had not come from the balancing itself but from three channel buffers that the bus buffering of that time had put on ``clk_ring``: the tree builder skipped those nets and balanced every other group against their unbuffered wires. With those buffers gone, every ``acq_clk`` register of a tree probe lay between 3.50 and 4.71 ns at the slow corner, against 0.53 to 4.97 ns in r07. After the tree, the setup repair and 1,176 hold buffers on placement parasitics::
+
+  worst slack max -0.46
+  worst slack min 0.05
+  tns max -5.25
+
+The global route then stopped improving at about 2,000 overflowing places after 25 of its 30 iterations, nearly all of it (14,997 of 15,254) on vertical edges of no capacity over the west SRAM column. Each of the 73 nets in them had pins on both sides of an SRAM row and a box that held neither the west strip nor the gap between the columns, so the router never looked for the way round. They were clock nets that the tree builder had joined across a row (a capture group's leaf nets, the SRAM clock delay nets), capture-cone gates that the resizer had left in the middle channel, and bits of the north channel's data bus::
+
+  u_ring/_0376_     u_ring/_1323_/Y (1398, 96)   ->  u_ring/_1324_/C (1394, 383)
+  u_ring/delaynet_111_acq_clk   (1287, 100)      ->  u_bank2/A_CLK (1299, 361)
+
+The run was stopped in the third round of the router's non-default-rule relief, and no detailed route was made from it.

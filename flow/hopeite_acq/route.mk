@@ -12,3 +12,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # left to the detailed router, whose violations the sign-off's DRC counts
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_REPORT_METRICS = 1
+# The first routed pass stops the detailed router after 20 of its rounds,
+# so that a GDS and a whole sign-off run exist even with violations left
+export DETAILED_ROUTE_END_ITERATION = 20
