@@ -18,6 +18,7 @@ r09   (f)      placement, GR probe    -0.843 ns   -69.2 ns   +0.046 ns   541    
 r10   5432ca8  placement (CI)         -1.092 ns   -165.6 ns  +0.045 ns   (g)       none   1.332 mm2     87,962
 r11   2028c6d  placement (CI)         -0.867 ns   -34.8 ns   +0.045 ns   (h)       none   1.331 mm2     88,941
 r12   e20088a  global route, stopped  -0.46 ns    -5.25 ns   +0.05 ns    (i)       none   (c)           (c)
+r13   5454683  global route, stopped  -3.03 ns    -518.4 ns  +0.05 ns    (j)       none   (c)           (c)
 ====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
 
 (a) Only the placement report's short global route was run, with 11,299 congested places.
@@ -29,6 +30,7 @@ r12   e20088a  global route, stopped  -0.46 ns    -5.25 ns   +0.05 ns    (i)    
 (g) Only the placement report's short global route was run, with 470 congested places.
 (h) Only the placement report's short global route was run, with 393 congested places.
 (i) 2,023 overflowing places after 25 iterations. Slack is after the clock tree, on placement parasitics.
+(j) 79,913 of overflow after five iterations of the third round. Slack as in (i).
 
 r01: first synthesis and placement
 ----------------------------------
@@ -170,3 +172,14 @@ The global route then stopped improving at about 2,000 overflowing places after 
   u_ring/delaynet_111_acq_clk   (1287, 100)      ->  u_bank2/A_CLK (1299, 361)
 
 The run was stopped in the third round of the router's non-default-rule relief, and no detailed route was made from it.
+
+r13: zones closed by the SRAM rows
+----------------------------------
+
+To give every net of r12 a way round the rows, a script (commits 661ecee and 5454683, reverted in 59a78d8 and 41fa4e8) looked for every net whose pins lay in more than one zone that the rows close off (the south channel, the middle channel and the rest) and whose box held neither the west strip nor the column gap. There were 1,250 such nets before the tree and 90 after it. Before the tree it moved the 961 movable cells on them into the strip beside the channel mouths and gave 384 nets a buffer at the mouth, and after the tree it buffered the 90 clock nets the same way, with none left over.
+
+It made both timing and routing worse. Setup after the tree and its repair fell from -0.46 to -3.03 ns (TNS -518.4 ns), because the capture registers' clock now passed two mouth buffers and a clock gate in the channel (9.10 ns of latency against 4.04 ns at ``read_data``)::
+
+  u_ring/read_data[63]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   10.82   13.84   -3.03 (VIOLATED)
+
+The global route of that tree had 79,913 of overflow after five iterations of its third round, against 15,254 for r12 after 25, most of it in the strip at the channel mouths where all the channel traffic now met. The run was stopped, and the routed pass (r14) goes on from r12's tree. The nets that r12's router could not take round a row still need a fix of their own, much narrower than this one: the clock tree must not join sinks across a row, and gates whose inputs come from two channels belong in the strip.
