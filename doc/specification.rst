@@ -294,11 +294,15 @@ Floorplan
 
 The plan's estimate, which the first synthesis replaces, is 5,500 flops and 27,500 other cells, about 0.75 to 0.78 mm2 of standard cells beside 0.745 mm2 of SRAM (eight macros of 784.48 by 118.78 um). At 52% utilization the core is about 2.94 mm2, about 2,170 by 1,356 um at 1.6:1.
 
-Until RTL freeze the outline follows the synthesized area at 52% utilization and 1.6:1. The first placement (run r01) gave a die of 2,562.24 by 1,614.06 um and a core of 2,542 by 1,591 um, larger than the plan's estimate because the design has about 2.4 times the estimated cells.
+The outline follows the synthesized area at 52% utilization and 1.6:1. The first placement (run r01) gave a die of 2,562.24 by 1,614.06 um and a core of 2,542 by 1,591 um, larger than the plan's estimate because the design has about 2.4 times the estimated cells.
+
+RTL freeze fixes the RTL of commit 2028c6d, which every later layout run uses, and the outline computed from its synthesized netlist: a die of 2,591.52 by 1,632.96 um and a core of 10.08, 11.34 to 2,581.44, 1,621.62 um (2,571.36 by 1,610.28 um, 1.60:1), for 1.220 mm2 of standard cells at scan size grown by 15% and 0.745 mm2 of SRAM at 52%. The outline is kept in the flow's block settings and the floorplan reads it instead of computing it. A later RTL change needs a reason from a report, a review or a failing test.
 
 The SRAMs stand in the south-east as 2 columns by 4 rows, all signal pins on one long edge, facing channels: row 1 (R0) faces a channel of 100 um along the south core edge, rows 2 (MX) and 3 (R0) face a middle channel of 120 um, and row 4 (MX) faces the logic region. A gap of 100 um between the two columns joins the channels for the few nets that must cross. The plan's 70 and 80 um channels and 60 um gap were widened because the channels carry every shared bus of the banks that face them: at the plan's widths a short global route (run r07) overflowed by 9,873, at these widths (run r09) by 541. A strip of about 500 um west of the SRAMs holds the ring control, the guard correlator and the BIST registers, with the ``bist_`` and ``scan_`` pins on the south edge below it. Above the SRAMs the logic runs west to east in data-flow order: stream inputs at the west pins, the window, the lanes around the hypothesis file with two lanes on each side, then the peak detector and the tracking controller at the east pins. The APB registers are along the north edge.
 
 No vertical layer is free over an SRAM row, so no signal may cross one. Three rules keep the ring's wiring in the channels. Every input bus shared by banks in more than one channel (address, write data, the BIST buses) gets one buffer per channel, fixed at the channel's west mouth, and only the trunk between the mouths runs north-south, in the strip. Each bank's capture register is fixed beside its read data pin, with the select gates that only its own channel's registers reach and the one-hot select register that gates them. The gated capture registers are ORed within each channel, so one 64-bit read bus leaves each channel, and the final OR and the read data register sit in the strip. Soft blockages keep the placer out of the south and middle channels, where only those fixed cells and the buffers of the channel buses stand, and each scan chain that enters a closed channel walks it out and back from its west mouth.
+
+The five root gates stand in the rows just inside the ``acq_clk`` pin, moved there before the clock tree is built. The tree builder balances the gated groups by their insertion delay, so every group's registers see about the same latency (3.5 to 4.7 ns at the slow corner in run r12), and the root gates see about 0.7 ns. A root gate's enable therefore has about 3 ns less than a period, and its drivers must stay close to the gate's inputs in logic depth.
 
 Signals use Metal1 to Metal5. The grid uses Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps, which carry the block's supply pins. Because Metal1 and Metal5 both run horizontally, the followpins join TopMetal1 by stacked vias. The Metal5 straps cross the SRAM rows to pick up the macros' Metal4 supply pins. TopMetal2 belongs to the chip.
 
