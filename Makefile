@@ -87,7 +87,7 @@ $(KEYS)/cts.key: $(KEYS)/place.key FORCE
 	@$(KEY) $@ $< $(BLOCK)/cts.mk $(BLOCK)/rootgates.tcl $(BLOCK)/clock.tcl $(BLOCK)/eco.tcl
 
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
-	@$(KEY) $@ $< $(BLOCK)/route.mk $(BLOCK)/route.tcl
+	@$(KEY) $@ $< $(BLOCK)/route.mk $(BLOCK)/route.tcl $(BLOCK)/preroute.tcl
 
 $(KEYS)/final.key: $(KEYS)/route.key FORCE
 	@$(KEY) $@ $< $(BLOCK)/final.mk

@@ -1,7 +1,7 @@
 # Routing: Metal2 to Metal5 for signals, nothing on TopMetal2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/preroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_INCREMENTAL_REPAIR = 0
 
