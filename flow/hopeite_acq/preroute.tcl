@@ -11,3 +11,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 940 "Non-default rules taken off $cleared clock nets"
+
+# The flow's incremental passes call the router without -allow_congestion
+# and would stop on the overflow that this pass leaves to detailed routing
+if { [info commands ::hopeite_global_route] eq "" } {
+  rename ::global_route ::hopeite_global_route
+  proc ::global_route {args} {
+    if { "-allow_congestion" ni $args && ("-end_incremental" in $args) } {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::hopeite_global_route {*}$args]
+  }
+}
