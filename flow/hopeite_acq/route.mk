@@ -3,10 +3,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/preroute.tcl
 # The first routed pass skips the resizer's repair on global-route
-# parasitics: its incremental reroute of the overflowing design had not
-# ended after 20 minutes (run r14). One round of antenna repair.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+# parasitics and antenna repair: the incremental reroutes that both make
+# of the overflowing design had not ended after 20 minutes (run r14)
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Decap cells break Metal1 rules on this kit, so fill only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
