@@ -19,6 +19,8 @@ r10   5432ca8  placement (CI)         -1.092 ns   -165.6 ns  +0.045 ns   (g)    
 r11   2028c6d  placement (CI)         -0.867 ns   -34.8 ns   +0.045 ns   (h)       none   1.331 mm2     88,941
 r12   e20088a  global route, stopped  -0.46 ns    -5.25 ns   +0.05 ns    (i)       none   (c)           (c)
 r13   5454683  global route, stopped  -3.03 ns    -518.4 ns  +0.05 ns    (j)       none   (c)           (c)
+r14   eae2c90  detailed route         (m)         (m)        (m)         840       342    (c)           (c)
+r15   cb2ecfa  placement (CI)         -0.621 ns   -8.3 ns    +0.031 ns   (l)       none   1.332 mm2     88,970
 ====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
 
 (a) Only the placement report's short global route was run, with 11,299 congested places.
@@ -31,6 +33,8 @@ r13   5454683  global route, stopped  -3.03 ns    -518.4 ns  +0.05 ns    (j)    
 (h) Only the placement report's short global route was run, with 393 congested places.
 (i) 2,023 overflowing places after 25 iterations. Slack is after the clock tree, on placement parasitics.
 (j) 79,913 of overflow after five iterations of the third round. Slack as in (i).
+(m) No timing was read on the routed pass before the sign-off run; the repairs after the tree were the last (r12's figures).
+(l) Only the placement report's short global route was run, with 431 congested places.
 
 r01: first synthesis and placement
 ----------------------------------
@@ -183,3 +187,40 @@ It made both timing and routing worse. Setup after the tree and its repair fell 
   u_ring/read_data[63]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   10.82   13.84   -3.03 (VIOLATED)
 
 The global route of that tree had 79,913 of overflow after five iterations of its third round, against 15,254 for r12 after 25, most of it in the strip at the channel mouths where all the channel traffic now met. The run was stopped, and the routed pass (r14) goes on from r12's tree. The nets that r12's router could not take round a row still need a fix of their own, much narrower than this one: the clock tree must not join sinks across a row, and gates whose inputs come from two channels belong in the strip.
+
+r14: the first routed pass
+--------------------------
+
+The pass goes on from r12's tree, rebuilt by the same flow (commit e20088a's tree and placement, identical figures). Global routing now runs ten iterations and leaves what overflow is left to the detailed router, which stops after 20 of its rounds, so that a GDS exists even with violations left. Two traps of the router had to be taken out first:
+
+- The clock tree's 591 nets with double spacing. The router gives that rule up one net per round of ten iterations, and was six rounds in when it was stopped. Taking the rule off every clock net before the route (commit 5f979e7) brought the overflow after ten iterations down to 840, against about 15,000 after 25 iterations in r12::
+
+    Metal2          297509        146875           49.37%             0 /  1 / 16
+    Metal3          539893        310198           57.46%             5 /  0 / 222
+    Metal4          730173        194673           26.66%             1 /  1 / 286
+    Metal5          906840        312965           34.51%             4 /  0 / 316
+    Total          2474415        964711           38.99%            10 /  2 / 840
+
+- The flow's incremental reroutes after the resizer's repair, after power recovery and after antenna repair. They are called without ``-allow_congestion``, so they stopped the stage on the overflow (GRT-0116), and on the overflowing design the one after the repair had not ended after 20 minutes, nor the one after inserting 305 diodes after 4 minutes. This pass therefore runs none of the repairs on global-route parasitics and no antenna repair, and lets the incremental passes allow the overflow.
+
+Global routing took 7 minutes and detailed routing 35 minutes at 14 threads. The detailed router went from 27,161 violations after its first round to 5,740 after the second, 402 after the twelfth and 342 after the twentieth, where it stops::
+
+  Viol/Layer      Metal4   Via4 Metal5
+  Cut Spacing          0      6      0
+  Metal Spacing       33      0     18
+  Short              285      0      0
+
+Its antenna check found 375 pin violations, which no repair has touched in this pass. The shorts are on Metal4, the vertical layer that the SRAMs' own wiring and supply pins fill, so they are most likely the nets of r12 that have to cross an SRAM row; that is read from the layer alone and not yet checked net by net. The picture is ``r14_route.png``. Fill cells were placed, and the stage after it (metal fill, extraction and GDS) and the sign-off run on it are described below where they ran.
+
+r15: the frozen RTL placed by CI
+--------------------------------
+
+``.ci/run`` on a clean clone of commit cb2ecfa, which fixes the outline at RTL freeze, placed the design at 8 threads in 27 minutes, with the bench 15 of 15, the mutant item passing and the floorplan and scan check passing every item::
+
+  setup WNS slow -0.621 ns
+  setup TNS slow -8.326 ns
+  hold WNS fast 0.031 ns
+  acq_clk period_min = 7.91 fmax = 126.38
+  global route: 431 congested places
+
+The worst endpoints are the tracking controller's ``chip_phase`` (-0.62 ns) and the window's ``sample`` registers (-0.45 ns). There are 88,970 cells, 1.332 mm2 of them. The chains are 1,123 or 1,124 flops on ``acq_clk`` and 842 on ``pclk``. The picture is ``r15_place.png``. The lower half of the west strip holds almost no cells, since the ring and the guard correlator keep close to the channel mouths.
