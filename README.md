@@ -2,49 +2,52 @@
 
 hopeite-acq is the acquisition and handover engine of a hybrid satellite-terrestrial broadcast receiver. It takes two live sample streams, keeps a snapshot of one of them in eight SRAM banks, searches the snapshot or the live stream for the 64-chip unique word over 12 frequency hypotheses with four correlator lanes, tracks timing and frequency on both streams, measures the guard-interval correlation of the ring's stream, and tells the demodulator when to hand over from one path to the other. It is hardened flat as one level, `hopeite_acq`, on IHP SG13G2, with `acq_clk` at 137.14 MHz, an APB slave on `pclk` and eight `RM_IHPSG13_1P_256x64_c2_bm_bist` macros.
 
-![Placement of run r11](runs/r11_place.png)
+![Placement of run r15](runs/r15_place.png)
 
-The picture is the placement of run r11, made by CI from a clean clone of commit 2028c6d: the SRAMs in the south-east, two columns by four rows, the ring and the guard correlator in the strip west of them, and the logic above. The design is described in `doc/`: the specification (formats, schedule, tracking, handover, ring, floorplan), the interface (ports and registers) and the review table. Every layout run that decided something is recorded in the run records in `runs/`.
+The picture is the placement of run r15, made by CI from a clean clone of commit cb2ecfa, whose RTL is the frozen RTL: the SRAMs in the south-east, two columns by four rows, the ring and the guard correlator in the strip west of them, and the logic above. The design is described in `doc/`: the specification (formats, schedule, tracking, handover, ring, floorplan), the interface (ports and registers) and the review table. Every layout run that decided something is recorded in the run records in `runs/`.
 
 ## Targets and results
 
-Slack is at the slow corner for setup and at the fast corner for hold, read by the flow's report after placement, with the scan flops, clock gates, 5% derates and the clock uncertainty in. Run r11 is the placement that `.ci/run` made on a clean clone of commit 2028c6d, the head of this work, at the project's 8 threads; r08 is CI's placement of commit 470217b, before the channels were widened; r07 placed the same RTL and flow (commit 5ac7725) at 4 threads and went on to the clock tree; r06 was made from 6c21051. The bench figures are from commit 5ac7725 (sign-off items design, bench, coverage and mutants).
+Slack is at the slow corner for setup and at the fast corner for hold, with the scan flops, clock gates, 5% derates and the clock uncertainty in. The RTL is frozen at the RTL of commit 2028c6d (specification, Floorplan), and every run below uses it. Run r15 is the placement that `.ci/run` made on a clean clone of commit cb2ecfa at the project's 8 threads, r12 the clock tree on the same flow at 8 threads, and r14 the routed pass (8 threads to the tree, 14 threads for routing). The bench figures are from CI's run of cb2ecfa, the mutant figures from commit 5f060c6 and coverage from commit 5ac7725. The run records in `runs/` give each run's commit and reports.
 
 | item | target | measured | run | state |
 |---|---|---|---|---|
-| clock | `acq_clk` 137.14 MHz, `pclk` 50 MHz | placed fmax 122.6 MHz (`acq_clk`), 196 MHz (`pclk`) | r11 | open |
-| setup WNS after placement | no worse than about -0.36 ns | -0.867 ns (TNS -34.8 ns); -0.332 ns in r08 before the channels were widened | r11; r08 | open |
-| hold WNS after placement | not negative | +0.045 ns | r11 | met |
-| setup WNS on global-route wires | | -2.19 ns (393 congested places in the report's short route) | r11 | open |
-| setup WNS after the clock tree | | -0.382 ns (TNS -8.0 ns) after the setup repair, placement parasitics, 4.45 ns of skew | r07 | open |
-| hold after the clock tree | not negative | 4,795 failing endpoints, -2.154 ns, repair stopped | r07 | open |
-| cells | about 33,000 (sign-off bar 99,000) | 88,941, of which 76,767 logic and 9,828 flops | r11 | see the specification, Lanes |
-| standard-cell area | | 1.331 mm2 | r11 | |
-| utilization | 52% | 50.1% | r06 | met |
-| outline | 52%, about 1.6:1 | die 2,592.00 by 1,632.96 um, core 2,572 by 1,610 um (1.60:1) | r06 to r11 | not frozen |
-| global route overflow | 0 | 541 after 5 extra iterations with the wider channels (9,873 at the plan's widths in r07, 8,937 after 30) | r09 | open |
-| scan chains | 8 on `acq_clk`, 1 on `pclk`, balanced | 1,141 or 1,142 flops on `acq_clk`, 842 on `pclk` | r06 | met |
+| clock | `acq_clk` 137.14 MHz, `pclk` 50 MHz | placed fmax 126.4 MHz (`acq_clk`), 167 MHz (`pclk`) | r15 | open |
+| setup WNS after placement | no worse than about -0.36 ns | -0.621 ns (TNS -8.3 ns); -0.332 ns in r08 before the channels were widened | r15; r08 | open |
+| hold WNS after placement | not negative | +0.031 ns | r15 | met |
+| clock tree latency, `acq_clk` registers | balanced | 3.50 to 4.71 ns at the slow corner, root gates beside the pin | r12 | met |
+| setup WNS after the clock tree | | -0.46 ns (TNS -5.25 ns), placement parasitics | r12 | open |
+| hold after the clock tree | not negative | +0.05 ns after 1,176 hold buffers | r12 | met |
+| global route overflow | 0 | 840 after ten iterations, with the clock nets' double spacing taken off | r14 | open |
+| detailed route | no violations | 342 after its 20 rounds (285 of them Metal4 shorts), and 375 antenna pin violations with no antenna repair | r14 | open |
+| routed, filled GDS | from `make` | written by `make final` with fill cells and metal fill, DRC violations as above | r14 | exists, not clean |
+| static IR drop | at most 3% | 1.09% on VDD and 1.12% on VSS in the flow's own analysis of the final database | r14 | sign-off's figure below |
+| whole sign-off run | every mode and corner | SIGNOFFROW | r14 | open |
+| cells | about 33,000 (sign-off bar 99,000) | 88,970, of which 76,767 logic and 9,828 flops | r15 | see the specification, Lanes |
+| standard-cell area | | 1.332 mm2 | r15 | |
+| utilization | 52% | 50.2% | r15 | met |
+| outline | 52%, about 1.6:1 | die 2,591.52 by 1,632.96 um, core 2,571.36 by 1,610.28 um (1.60:1) | frozen | met |
+| scan chains | 8 on `acq_clk`, 1 on `pclk`, balanced | 1,123 or 1,124 flops on `acq_clk`, 842 on `pclk` | r15 | met |
 | scan shift simulation | every chain shifts, no SRAM enable rises | PASS on the placed netlist, nine chains at their traced lengths, enables stay 0 (200 s) | r08 | met before routing, final netlist open |
 | unknown outputs after reset (Icarus) | no unknown control output | PASS on the RTL and the synthesized netlist | 5ac7725 | final netlist open |
-| routed, filled GDS | from `make` | not yet | | open |
-| whole sign-off run | every mode and corner | not yet | | open |
-| bench | pass | 15 of 15 runs | 5ac7725 | met |
+| bench | pass | 15 of 15 runs | CI, cb2ecfa | met |
 | offset throughput | 48/L = 12 cycles | `search_offset_cycles` 12, `offset_cycles` 13.846 | 5ac7725 | met |
 | tracking latency | at most 10 cycles | `track_latency_cycles` 9 | 5ac7725 | met |
 | coverage | lines and branches at least 90% | 99.89% lines, 99.42% branches | 5ac7725 | met |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; eight survivors listed in the testbench notes (Testbench, Surviving mutants) | 2baf571 | met, survivors open |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20; six survivors argued unobservable from the RTL, not proven (testbench notes, Surviving mutants) | 5f060c6 | met, survivors open |
 | idle power | at most 15% of full load | 1.06% on the synthesized netlist without parasitics or a clock tree (an estimate) | 8bb4179 | open until the final netlist |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the bit-exact reference model; the full-size RTL with every unit of the plan; the self-checking testbench and its cases; constraints by mode; the flow through placement with its gate checks; the scan chains stitched by placement and checked by the floorplan check; the project's own checks of unknown outputs after reset, idle power and scan shift (each with a self-test that fails on a bad input); the review cases of the second plan review.
+Closed: the specification, interface and review table; the bit-exact reference model; the full-size RTL with every unit of the plan, now frozen with its outline; the self-checking testbench and its cases; constraints by mode; the flow through placement with its gate checks; the scan chains stitched by placement and checked by the floorplan check; the project's own checks of unknown outputs after reset, idle power and scan shift (each with a self-test that fails on a bad input); the review cases of the second plan review; a clock tree with the root gates beside the `acq_clk` pin and the gated groups balanced.
 
 Open:
 
-* Setup slack after placement is -0.867 ns at the head (r11) against about -0.36 ns. CI's placement of 470217b read -0.332 ns (r08), but the wider channels that routing needs cost that margin (r10, -1.092 ns), and the second round of RTL path fixes (the scheduler's issue decision and requests, the correlator's second 3:2 level, the tracking chip slice and integrator, the guard correlator's registered clear, the peak detector's and the engine's read selects) won back part of it. The worst paths are in the run records (Runs, r10 and r11).
-* The ring's wiring overflowed the global router over the SRAM rows, where no vertical layer is free. Fixed capture registers and select cells in the channels, per-channel buffers for the shared buses and chains that walk each closed channel brought the overflow from 21,433 (r03) to 9,873 (r07), and wider channels (100 and 120 um) and a wider column gap (100 um) to 541 (r09). No run has been routed in detail yet.
-* The clock tree: the first tree (r06) balanced the registers against the SRAMs' insertion delay with long delay-buffer chains (up to 13.8 ns of latency). With that balancing off (r07) latency is 0.53 to 4.97 ns, and after the setup repair the slack was -0.382 ns, but hold repair met 4,795 failing endpoints (-2.154 ns), mostly scan links between flops of different gated groups, and was stopped.
-* No GDS, so no whole sign-off run, no final-netlist checks (four-state, scan shift, idle power with parasitics, gate-level simulation) and no RTL freeze yet.
+* Setup slack after placement is -0.621 ns in CI's placement of the frozen RTL (r15), against about -0.36 ns. The worst paths are the tracking controller's `chip_phase` and the window's `sample` registers. A third round of RTL path fixes (registered energy compare in the tracking slice, a shifting window head word, kept copies of the ring's write request and of the search start, registered scheduler steps, a registered reset release per unit) stands on the branch `rtl-timing3` (commit d34792e). Placed at 4 threads it read -0.427 ns against -0.532 ns for the frozen RTL at the same count. It is not merged, because the routed pass below uses the frozen RTL, and it moves every unit's reset release one edge later.
+* Routing. No vertical layer crosses an SRAM row. In r12, 73 nets with pins on both sides of a row stayed in overflow: clock nets that the tree builder joined across a row, capture-cone gates that the resizer left in the middle channel, and bits of the north channel's data bus. A broad fix that moved 961 cells and buffered 474 nets at the channel mouths (r13) made timing and routing worse and was taken out. With the clock nets' double spacing taken off, ten iterations leave an overflow of 840 (r14). The narrower fix (a clock tree that does not join sinks across a row, and multi-channel gates kept in the strip) is still to be done.
+* The first routed pass (r14) runs no resizer repair on global-route parasitics and no antenna repair, because the flow's incremental reroutes of the overflowing design did not end. Detailed routing stopped after its 20 rounds with 342 violations, 285 of them Metal4 shorts, and the antenna check found 375 pin violations (r14).
+* FINALOPEN
+* The six surviving mutants are argued unobservable from the RTL but not proven. The bench does not notice the tracking slice picking the wrong one of its three energy outcomes, in the frozen RTL as on the branch.
 
 ## Building and testing
 
