@@ -19,7 +19,7 @@ r10   5432ca8  placement (CI)         -1.092 ns   -165.6 ns  +0.045 ns   (g)    
 r11   2028c6d  placement (CI)         -0.867 ns   -34.8 ns   +0.045 ns   (h)       none   1.331 mm2     88,941
 r12   e20088a  global route, stopped  -0.46 ns    -5.25 ns   +0.05 ns    (i)       none   (c)           (c)
 r13   5454683  global route, stopped  -3.03 ns    -518.4 ns  +0.05 ns    (j)       none   (c)           (c)
-r14   eae2c90  detailed route         (m)         (m)        (m)         840       342    (c)           (c)
+r14   eae2c90  filled GDS, sign-off   -5.60 ns    -263.7 ns  -0.832 ns   840 (m)   342    (c)           (c)
 r15   cb2ecfa  placement (CI)         -0.621 ns   -8.3 ns    +0.031 ns   (l)       none   1.332 mm2     88,970
 ====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
 
@@ -33,7 +33,7 @@ r15   cb2ecfa  placement (CI)         -0.621 ns   -8.3 ns    +0.031 ns   (l)    
 (h) Only the placement report's short global route was run, with 393 congested places.
 (i) 2,023 overflowing places after 25 iterations. Slack is after the clock tree, on placement parasitics.
 (j) 79,913 of overflow after five iterations of the third round. Slack as in (i).
-(m) No timing was read on the routed pass before the sign-off run; the repairs after the tree were the last (r12's figures).
+(m) Slack from the sign-off run on extracted parasitics, the repairs after the tree being the last. DRC is the detailed router's count.
 (l) Only the placement report's short global route was run, with 431 congested places.
 
 r01: first synthesis and placement
@@ -210,7 +210,18 @@ Global routing took 7 minutes and detailed routing 35 minutes at 14 threads. The
   Metal Spacing       33      0     18
   Short              285      0      0
 
-Its antenna check found 375 pin violations, which no repair has touched in this pass. The shorts are on Metal4, the vertical layer that the SRAMs' own wiring and supply pins fill, so they are most likely the nets of r12 that have to cross an SRAM row; that is read from the layer alone and not yet checked net by net. The picture is ``r14_route.png``. Fill cells were placed, and the stage after it (metal fill, extraction and GDS) and the sign-off run on it are described below where they ran.
+Its antenna check found 375 pin violations, which no repair has touched in this pass. The shorts are on Metal4, the vertical layer that the SRAMs' own wiring and supply pins fill, so they are most likely the nets of r12 that have to cross an SRAM row; that is read from the layer alone and not yet checked net by net. The picture is ``r14_route.png``. ``make final`` then wrote the filled GDS in 9 minutes. The flow's own static analysis of it read 1.09% of drop on VDD and 1.12% on VSS.
+
+The whole sign-off run was started on that GDS and was still running at landing, in its DRC and LVS steps. By then it had passed lock, design, size, bench, coverage, structure, equivalence, placement, gate-level simulation, mutants, grid, macros, power, parasitics and corners, and failed four checks, which signoff/pending lists by class::
+
+  FAIL  crossings    2 of 4 items passed     609 crossings with no [[crossing]] entry
+  FAIL  antenna      0 of 1 items passed     354 nets, worst ratio 466 on Metal4
+  FAIL  electrical   0 of 28 items passed    389 slew pins at the slow corner, worst 9.131 ns at u_ring/read_data[59]
+  FAIL  slack        47 of 60 items passed   setup -5.5985 ns, recovery -1.8114 ns, hold -1.7693 ns (slow)
+
+The setup path runs from a capture register in the middle channel to ``read_data`` through ``u_ring/_1056_``, which drives 671 fF round the SRAM rows with nothing repaired on the routed wires. The recovery path is the engine reset tree, and the hold miss is ``scan_in[1]`` to a capture register's scan input.
+
+On the final netlist the project's scan shift simulation passed (nine chains at their traced lengths, no bank enable raised, 177 s). The four-state simulation failed on ``scan_out[8]``, which is unknown after reset because chain 8 ends on ``u_apb_regs`` ``hold_lock_thr[9]``, a commit holding flop without reset. The idle-power check on the final netlist had built its gate-level bench and was still simulating the workload at landing.
 
 r15: the frozen RTL placed by CI
 --------------------------------
