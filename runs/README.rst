@@ -20,7 +20,7 @@ r11   2028c6d  placement (CI)         -0.867 ns   -34.8 ns   +0.045 ns   (h)    
 r12   e20088a  global route, stopped  -0.46 ns    -5.25 ns   +0.05 ns    (i)       none   (c)           (c)
 r13   5454683  global route, stopped  -3.03 ns    -518.4 ns  +0.05 ns    (j)       none   (c)           (c)
 r14   eae2c90  filled GDS, sign-off   -5.60 ns    -263.7 ns  -0.832 ns   840 (m)   342    (c)           (c)
-r15   cb2ecfa  placement (CI)         -0.621 ns   -8.3 ns    +0.031 ns   (l)       none   1.332 mm2     88,970
+r15   cb2ecfa  placement (CI)         -0.621 ns   -8.3 ns    +0.031 ns   (k)       none   1.332 mm2     88,970
 ====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
 
 (a) Only the placement report's short global route was run, with 11,299 congested places.
@@ -34,7 +34,7 @@ r15   cb2ecfa  placement (CI)         -0.621 ns   -8.3 ns    +0.031 ns   (l)    
 (i) 2,023 overflowing places after 25 iterations. Slack is after the clock tree, on placement parasitics.
 (j) 79,913 of overflow after five iterations of the third round. Slack as in (i).
 (m) Slack from the sign-off run on extracted parasitics, the repairs after the tree being the last. DRC is the detailed router's count.
-(l) Only the placement report's short global route was run, with 431 congested places.
+(k) Only the placement report's short global route was run, with 431 congested places.
 
 r01: first synthesis and placement
 ----------------------------------
