@@ -212,12 +212,13 @@ Global routing took 7 minutes and detailed routing 35 minutes at 14 threads. The
 
 Its antenna check found 375 pin violations, which no repair has touched in this pass. The shorts are on Metal4, the vertical layer that the SRAMs' own wiring and supply pins fill, so they are most likely the nets of r12 that have to cross an SRAM row; that is read from the layer alone and not yet checked net by net. The picture is ``r14_route.png``. ``make final`` then wrote the filled GDS in 9 minutes. The flow's own static analysis of it read 1.09% of drop on VDD and 1.12% on VSS.
 
-The whole sign-off run was started on that GDS and was still running at landing, in its DRC and LVS steps. By then it had passed lock, design, size, bench, coverage, structure, equivalence, placement, gate-level simulation, mutants, grid, macros, power, parasitics and corners, and failed four checks, which signoff/pending lists by class::
+The whole sign-off run was started on that GDS and was still running at landing, in its DRC and LVS steps. By then it had passed lock, design, size, bench, coverage, structure, equivalence, placement, gate-level simulation, mutants, grid, macros, power, parasitics, corners, constraints, SDC and static IR drop, and failed five checks, which signoff/pending lists by class::
 
   FAIL  crossings    2 of 4 items passed     609 crossings with no [[crossing]] entry
   FAIL  antenna      0 of 1 items passed     354 nets, worst ratio 466 on Metal4
   FAIL  electrical   0 of 28 items passed    389 slew pins at the slow corner, worst 9.131 ns at u_ring/read_data[59]
   FAIL  slack        47 of 60 items passed   setup -5.5985 ns, recovery -1.8114 ns, hold -1.7693 ns (slow)
+  FAIL  clocks       13 of 24 items passed   port skew 1.8472 ns (at most 0.5), clock slew 840.51 ps (at most 150)
 
 The setup path runs from a capture register in the middle channel to ``read_data`` through ``u_ring/_1056_``, which drives 671 fF round the SRAM rows with nothing repaired on the routed wires. The recovery path is the engine reset tree, and the hold miss is ``scan_in[1]`` to a capture register's scan input.
 

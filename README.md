@@ -21,8 +21,8 @@ Slack is at the slow corner for setup and at the fast corner for hold, with the 
 | global route overflow | 0 | 840 after ten iterations, with the clock nets' double spacing taken off | r14 | open |
 | detailed route | no violations | 342 after its 20 rounds (285 of them Metal4 shorts), and 375 antenna pin violations with no antenna repair | r14 | open |
 | routed, filled GDS | from `make` | written by `make final` with fill cells and metal fill, DRC violations as above | r14 | exists, not clean |
-| static IR drop | at most 3% | 1.09% on VDD and 1.12% on VSS in the flow's own analysis of the final database | r14 | sign-off's figure below |
-| whole sign-off run | every mode and corner | started on the GDS of r14; by landing it had judged lock, design, size, bench, coverage, structure, equivalence, placement, gate-level simulation, mutants, grid, macros, power, parasitics and corners as passing, and crossings, antenna, electrical and slack as failing (signoff/pending); DRC, LVS and the rest had not reported | r14 | open |
+| static IR drop | at most 3% | 1.09% on VDD and 1.12% on VSS in the flow's own analysis; the sign-off's IR item passed, with ideal supplies on the TopMetal1 pins | r14 | met |
+| whole sign-off run | every mode and corner | started on the GDS of r14; by landing it had judged lock, design, size, bench, coverage, structure, equivalence, placement, gate-level simulation, mutants, grid, macros, power, parasitics, corners, constraints, SDC and static IR drop as passing, and crossings, antenna, electrical, slack and clocks as failing (signoff/pending); DRC, LVS and the rest had not reported | r14 | open |
 | cells | about 33,000 (sign-off bar 99,000) | 88,970, of which 76,767 logic and 9,828 flops | r15 | see the specification, Lanes |
 | standard-cell area | | 1.332 mm2 | r15 | |
 | utilization | 52% | 50.2% | r15 | met |
@@ -46,7 +46,7 @@ Open:
 * Setup slack after placement is -0.621 ns in CI's placement of the frozen RTL (r15), against about -0.36 ns. The worst paths are the tracking controller's `chip_phase` and the window's `sample` registers. A third round of RTL path fixes (registered energy compare in the tracking slice, a shifting window head word, kept copies of the ring's write request and of the search start, registered scheduler steps, a registered reset release per unit) stands on the branch `rtl-timing3` (commit d34792e). Placed at 4 threads it read -0.427 ns against -0.532 ns for the frozen RTL at the same count. It is not merged, because the routed pass below uses the frozen RTL, and it moves every unit's reset release one edge later.
 * Routing. No vertical layer crosses an SRAM row. In r12, 73 nets with pins on both sides of a row stayed in overflow: clock nets that the tree builder joined across a row, capture-cone gates that the resizer left in the middle channel, and bits of the north channel's data bus. A broad fix that moved 961 cells and buffered 474 nets at the channel mouths (r13) made timing and routing worse and was taken out. With the clock nets' double spacing taken off, ten iterations leave an overflow of 840 (r14). The narrower fix (a clock tree that does not join sinks across a row, and multi-channel gates kept in the strip) is still to be done.
 * The first routed pass (r14) runs no resizer repair on global-route parasitics and no antenna repair, because the flow's incremental reroutes of the overflowing design did not end. Detailed routing stopped after its 20 rounds with 342 violations, 285 of them Metal4 shorts, and the antenna check found 375 pin violations (r14).
-* The whole sign-off run on the routed GDS (r14) was still running at landing. What it had reported is in the targets table, and its failures are in signoff/pending by class: no crossing is declared in the configuration yet (609 crossings), 354 antenna violations, slew, capacitance and fanout on the routed wires (worst slew 9.13 ns), and slack at the slow corner of -5.60 ns setup, -1.81 ns recovery and -1.77 ns hold. DRC and LVS had not reported, and the 342 routing violations make both fail.
+* The whole sign-off run on the routed GDS (r14) was still running at landing. What it had reported is in the targets table, and its failures are in signoff/pending by class: no crossing is declared in the configuration yet (609 crossings), 354 antenna violations, slew, capacitance and fanout on the routed wires (worst slew 9.13 ns), slack at the slow corner of -5.60 ns setup, -1.81 ns recovery and -1.77 ns hold, and 1.85 ns of port-register skew with 138 clock pins over the slew limit in the capture groups. DRC and LVS had not reported, and the 342 routing violations make both fail.
 * Of the project's own checks on the final netlist, scan shift passes and the four-state check fails on `scan_out[8]`, whose chain ends on the commit holding flop `hold_lock_thr[9]`, which has no reset. The idle-power check on the final netlist with typical parasitics was still simulating the workload at landing, so the idle-power target stays open.
 * The six surviving mutants are argued unobservable from the RTL but not proven. The bench does not notice the tracking slice picking the wrong one of its three energy outcomes, in the frozen RTL as on the branch.
 
