@@ -1,6 +1,6 @@
 # hopeite_acq: RTL to GDS on IHP SG13G2
 #
-#   make synth | floorplan | place | cts | route | eco | final | signoff
+#   make synth | floorplan | place | cts | route | final | signoff
 #   make check-floorplan check-floorplan-selftest
 #   make check-scan-shift check-scan-shift-selftest [SCAN_NETLIST=...]
 #
@@ -11,9 +11,6 @@
 DESIGN      := hopeite_acq
 DESIGN_JSON ?= design.json
 THREADS     ?= 8
-# The ECO stage is off by default, because on run r16's database its
-# reroute did not converge (run r18)
-ECO         ?= 0
 BUILD       ?= build/$(DESIGN)
 FLOW_HOME   ?= /opt/orfs/flow
 PDK_ROOT    ?= /opt/pdk
@@ -63,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place cts route eco final signoff signoff-early clean \
+.PHONY: all synth floorplan place cts route final signoff signoff-early clean \
   check-floorplan check-floorplan-selftest FORCE
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
@@ -90,13 +87,10 @@ $(KEYS)/cts.key: $(KEYS)/place.key FORCE
 	@$(KEY) $@ $< $(BLOCK)/cts.mk $(BLOCK)/rootgates.tcl $(BLOCK)/clock.tcl $(BLOCK)/clockfanout.tcl $(BLOCK)/eco.tcl
 
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
-	@$(KEY) $@ $< $(BLOCK)/route.mk $(BLOCK)/route.tcl $(BLOCK)/preroute.tcl
+	@$(KEY) $@ $< $(BLOCK)/route.mk $(BLOCK)/route.tcl $(BLOCK)/preroute.tcl $(BLOCK)/postroute.tcl
 
-$(KEYS)/eco.key: $(KEYS)/route.key FORCE
-	@$(KEY) $@ $< $(BLOCK)/eco_route.tcl $(BLOCK)/route.tcl $(LIB)/corners.tcl
-
-$(KEYS)/final.key: $(if $(filter 1,$(ECO)),$(KEYS)/eco.key,$(KEYS)/route.key) FORCE
-	@$(KEY) $@ $< $(BLOCK)/final.mk eco-$(ECO)
+$(KEYS)/final.key: $(KEYS)/route.key FORCE
+	@$(KEY) $@ $< $(BLOCK)/final.mk
 
 # Synthesis: Yosys netlist, then the database with per-unit cell counts
 synth: $(RESULTS)/1_synth.odb
@@ -169,35 +163,18 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key | $(RESULTS)/3_4_place_resized.odb
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
-# Global route with repair and antennas, detailed route, fill cells
+# Global route with repair, detailed route with its antenna rounds, the
+# repair on extracted parasitics and the reroute of what it changed
+# (postroute.tcl, in the router's session), fill cells
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb
 
-# ECO on the routed database: extracted parasitics, the resizer's repairs
-# and a reroute of what they changed. It starts from the router's database
-# and writes the one that the final stage reads.
-eco: $(RESULTS)/5_5_eco.done
-
-$(RESULTS)/5_5_eco.done: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
-	ODB=$(RESULTS)/5_4_routed.odb OUT=$(RESULTS)/5_5_eco.odb SDC=$(SDC) REPORTS_DIR=$(REPORTS) \
-	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules $(ORFS_LIBS) \
-	  $(OPENROAD_RUN) $(BLOCK)/eco_route.tcl > $(LOGS)/5_5_eco.log 2>&1 || { tail -20 $(LOGS)/5_5_eco.log; exit 1; }
-	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
-	grep FLW-096 $(LOGS)/5_5_eco.log > $@
-
-# Metal fill, final reports and the GDS, from the router's database, or
-# with ECO=1 from the ECO stage's
+# Metal fill, final reports and the GDS
 final: $(RESULTS)/6_final.gds
 
-ifeq ($(ECO),1)
-$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_5_eco.done
-else
 $(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_routed.odb $(RESULTS)/5_route.odb
-endif
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 

@@ -90,3 +90,8 @@ max = 15
 [[goal]]
 figure = "bench_track_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 52% utilization at about 1.6:1 gives a die of 2,591.52 by 1,632.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 4232000

@@ -77,3 +77,7 @@ reason = "The read address stays unchanged while the read request is up, and the
 scheme = "qualified"
 from = ["u_apb_engine.read_data", "u_apb_engine.read_error"]
 reason = "The read data and error flag stay unchanged while the read acknowledge is up, and the pclk side takes them only on its synchronized acknowledge (hopeite-acq specification, Clock-domain crossings)."
+
+# Extra rule decks: left out, as a release of a block over 10,000 cells leaves them out
+[decks]
+extra_rules = false

@@ -70,4 +70,93 @@ proc clockfanout::run {} {
   global_connect
 }
 
+# Registers, clock gates and SRAMs that the tree builder hung directly on
+# a long branch net, away from its driver, saw up to 362 ps of clock slew
+# at typical (run r17: u_ring/count[11] on a level-3 net 1,100 um wide).
+# Each such sink gets a buffer beside it, shared by up to 8 sinks within
+# a 60 um box. The sink then sits one stage later, which also brings it
+# nearer its siblings behind the leaf buffers.
+proc clockfanout::far_sinks {} {
+  variable limit
+  variable master
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [[ord::get_db] findMaster $master]
+  set reach [expr {150 * $dbu}]
+  set box [expr {60 * $dbu}]
+  set nets 0
+  set added 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if { [$mterm getIoType] ni {INPUT INOUT} || [$mterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if { abs($x - $dx) + abs($y - $dy) > $reach } {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    incr nets
+    set far [lsort -integer -index 0 $far]
+    set groups {}
+    foreach item $far {
+      lassign $item x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        lassign [lindex $group 0] gx gy
+        if { [llength $group] < $limit && abs($x - $gx) <= $box && abs($y - $gy) <= $box } {
+          lset groups $index [concat $group [list $item]]
+          set placed 1
+          break
+        }
+      }
+      if { !$placed } {
+        lappend groups [list $item]
+      }
+    }
+    set count 0
+    foreach group $groups {
+      set name [string map {\\ "" / _} [$net getName]]_far$count
+      set inst [odb::dbInst_create $block $buffer clkfar_$name]
+      set out [odb::dbNet_create $block clkfar_net_$name]
+      $out setSigType CLOCK
+      set sx 0
+      set sy 0
+      foreach item $group {
+        lassign $item x y iterm
+        $iterm disconnect
+        $iterm connect $out
+        incr sx $x
+        incr sy $y
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $out
+      $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      incr count
+      incr added
+    }
+  }
+  utl::info FLW 952 "Clock sinks far from their driver: $nets nets, buffers added: $added"
+  global_connect
+}
+
 clockfanout::run
+clockfanout::far_sinks

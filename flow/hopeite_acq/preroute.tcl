@@ -23,3 +23,27 @@ if { [info commands ::hopeite_global_route] eq "" } {
     uplevel 1 [list ::hopeite_global_route {*}$args]
   }
 }
+
+# Wire parasitics for global-route repair
+#
+# Run r17's extraction against its own global routes, per layer and over
+# 10,900 nets that stay on one layer, gave 0.44 ohm/um on every signal
+# layer and 20 ohm a via (the platform's estimate: 0.6 to 2.5 ohm/um and
+# 2 ohm), and 0.18 fF/um on Metal5 against an estimate of 0.086. Long nets
+# run on Metal5, so repair sized their drivers for half their load: the
+# engine reset's first buffers drove 299 and 423 fF from 2 x and 1 x
+# cells. Capacitance is set per global-route micron, which already counts
+# the detours that detailed routing adds.
+set_layer_rc -layer Metal2 -resistance 4.4E-04 -capacitance 1.15E-04
+set_layer_rc -layer Metal3 -resistance 4.4E-04 -capacitance 1.60E-04
+set_layer_rc -layer Metal4 -resistance 4.4E-04 -capacitance 1.53E-04
+set_layer_rc -layer Metal5 -resistance 4.4E-04 -capacitance 1.80E-04
+foreach via {Via1 Via2 Via3 Via4} {
+  set_layer_rc -via $via -resistance 2.0E-02
+}
+
+# Repair leaves a margin on slew and capacitance for what the estimate
+# still misses per net (its capacitance ranges from 0.6 to 1.6 times the
+# extracted value between the 10th and 90th percentile in run r17)
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20

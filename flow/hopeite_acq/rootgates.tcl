@@ -37,3 +37,45 @@ foreach gate $gates {
   utl::info FLW 931 [format "Root gate %s at (%.2f, %.2f)" [$gate getName] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]]
   $gate setPlacementStatus FIRM
 }
+
+# Root buffers
+#
+# The kit's scan clock gate comes in one size, and as the root of a group
+# that reaches 900 um it drove 261 fF with 1.64 ns of slew (run r16). Each
+# gate therefore drives one strong buffer in the row below it, and the
+# group's tree is built from that buffer.
+set root_buffers {}
+foreach gate $gates {
+  set group [regsub {^u_clk/u_gate_(.*)\.u_cell$} [$gate getName] {\1}]
+  set net [get_nets -of_objects [get_pins [$gate getName]/GCLK]]
+  lassign [$gate getLocation] gx gy
+  set location [list [expr {$gx / double($dbu)}] [expr {($gy - $row_height) / double($dbu)}]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $net -location $location \
+    -buffer_name clkroot_$group -net_name clkroot_net_$group]
+  lappend root_buffers [sta::sta_to_db_inst $buffer]
+}
+detailed_placement
+
+foreach buffer $root_buffers {
+  lassign [$buffer getLocation] bx by
+  utl::info FLW 932 [format "Root buffer %s at (%.2f, %.2f)" [$buffer getName] [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+  $buffer setPlacementStatus FIRM
+}
+global_connect
+
+# Channel cells go to the resizer
+#
+# The capture registers, their select gates and the channel bus buffers
+# were fixed by the floorplan, and in run r17 a 1 x select gate on a
+# channel wire still reached 3.98 ns of slew after routing. From here on
+# they are only placed, so that repair may size them and the legalizer may
+# shift a resized cell, which it does no further than an overlap needs.
+set released 0
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+       && ![string match u_clk/u_gate_* [$inst getName]] && ![string match *clkroot_* [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 933 "Channel cells released to the resizer: $released"

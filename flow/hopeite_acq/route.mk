@@ -13,12 +13,18 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
+# After the antenna rounds: repair on extracted parasitics at both corners
+# and a reroute of the nets that it touched, with one more antenna round
+export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/postroute.tcl
+
 # Decap cells break Metal1 rules on this kit, so fill only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Global routing gives up on overflow after ten rounds and leaves what is
-# left to the detailed router, whose violations the sign-off's DRC counts
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Global routing left an overflow of 7 after ten rounds (run r17, at
+# SRAM channel mouths on Metal3 and Metal5), so it gets thirty. What it
+# still leaves goes to the detailed router, whose violations the sign-off's
+# DRC counts.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_REPORT_METRICS = 1
 # The first routed pass stops the detailed router after 20 of its rounds,
 # so that a GDS and a whole sign-off run exist even with violations left
