@@ -20,8 +20,8 @@ export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/postroute.tcl
 # Decap cells break Metal1 rules on this kit, so fill only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Global routing left an overflow of 7 after ten rounds (run r17, at
-# SRAM channel mouths on Metal3 and Metal5), so it gets thirty. What it
+# Global routing left an overflow of 7 after ten rounds (run r17, on
+# Metal3 and Metal5), so it gets thirty. What it
 # still leaves goes to the detailed router, whose violations the sign-off's
 # DRC counts.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
