@@ -25,6 +25,7 @@ r16   c860f0a  filled GDS, sign-off   -2.54 ns    -122.4 ns  -0.092 ns   2 (n)  
 r17   5da303a  placement (CI)         +0.014 ns   0.0 ns     +0.046 ns   (r)       none   1.332 mm2     88,935
 r18   0d0c8b0  ECO, reroute stopped   -0.192 ns   -8.1 ns    +0.050 ns   (s)       none   (c)           (c)
 r19   0d0c8b0  placement (CI)         +0.001 ns   0.0 ns     +0.042 ns   (t)       none   1.332 mm2     88,932
+r20   5da303a  filled GDS, sign-off   -1.741 ns   -65.2 ns   -0.096 ns   7 (u)     0 (v)  1.451 mm2     (c)
 ====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
 
 (a) Only the placement report's short global route was run, with 11,299 congested places.
@@ -62,6 +63,10 @@ r19   0d0c8b0  placement (CI)         +0.001 ns   0.0 ns     +0.042 ns   (t)    
 (s) The ECO stage's own estimate after its repairs, on r16's extracted wires (before them: -1.880 ns, TNS -41.1 ns, hold -0.118 ns). Its reroute was stopped, so no database came of it.
 
 (t) Only the placement report's short global route was run, with 287 congested places.
+
+(u) Slack from the sign-off run on extracted parasitics. After placement this layout read -0.203 ns (6 threads, see r17) and, at 8 threads, the placement of r17.
+
+(v) The detailed router's count after its antenna rounds. Sign-off's routing check and the main DRC deck passed.
 
 r01: first synthesis and placement
 ----------------------------------
@@ -352,3 +357,23 @@ r19: the landed flow placed by CI
 
 Since r17 only the Makefile's ECO setting and the ECO script changed, neither of which the placement reads, yet the slack differs from r17's +0.014 ns. The cause was not looked for. Both meet the placement target.
 
+
+r20: the row split routed and signed off
+----------------------------------------
+
+The layout of commit 5da303a at 8 threads that r17 mentions had finished before the last session ended, and its whole sign-off run (without the extra DRC decks, see below) was made at the start of this one. Global routing left an overflow of 7 (Metal3 2, Metal5 5). Detailed routing reached 0 violations in its eighth round (26,773, 5,679, 5,091, 52, 8, 1, 1, 0). The first antenna repair inserted 642 diodes, the second 45 for 32 nets, and 4 nets were left. Detailed routing took 74 minutes of the flow's 2 hours 15 minutes. The picture is ``r20_route.png`` (SRAM rows at the lower right, routing over the logic above them).
+
+The row split works. LVS matches every pin of every instance and the main DRC deck has no marker, against 2,340 LVS faults and 645 M1.b markers on r16::
+
+  check        r16                                        r20
+  lvs          9 of 10, 2,340 macro-edge faults           every item (the pending row was the only fail)
+  drc          main deck: 645 M1.b markers                main deck: no marker (the pending row was the only fail)
+  antenna      10 nets, worst ratio 420                   4 nets, worst ratio 275 (net1855 at u_ring/read_data[20] SCD, Metal2)
+  electrical   slew 4.19 ns, 19 pins over capacitance     221 pins over slew (worst 3.98 ns, u_ring/_1524_), 16 over capacitance (423 fF, fanout5971)
+  slack        setup -2.54, recovery -0.14                setup -1.741 (u_ring/sel_hot[1] to read_data[41]), recovery -1.513
+  hold         -0.116 (slow), -0.092 (fast)               -0.093 (slow), -0.113 (typical), -0.096 (fast)
+  clocks       port skew 0.524 ns, clock slew 313 ps      port skew within 0.5 ns, clock slew 362 ps (11 pins)
+
+Both layouts had no repair on routed wires, and their misses have the same causes. The recovery path shows the worst of them. The engine reset leaves its synchronizer through a 2 x NAND that drives 299 fF and a 1 x buffer (``fanout5971``) that drives 423 fF with 2.66 ns of slew, so it reaches ``u_seq/search_done_count[8]`` 7.7 ns after the launch. Placement and global-route repair had sized these for about half that load (see r21). The launch clock also carries the 3.1 ns delay chain of the free-running tree. The worst clock slews are registers that the tree builder hung directly on long branch nets, such as ``u_ring/count[11]`` on a level-3 net of ``clk_ring_regs`` 1,100 um wide.
+
+DRC took 36 minutes and LVS 32. The extra DRC decks were left out (``[decks] extra_rules = false``), as a release of a design of over 10,000 cells leaves them out, and r16's run had them going for over 2.5 hours. Density was not checked either. The sign-off command now also has a ``record`` item, which compares the run's main figures with ``runs/signoff.csv``, and it failed because that file did not exist yet.
