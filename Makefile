@@ -181,6 +181,15 @@ $(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
 signoff: $(RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml
 
+# Clock latency, skew and slew by clock group at the typical corner, on
+# the final database and its extracted parasitics
+TYP_LIBS := $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib
+
+.PHONY: clock-report
+clock-report: $(RESULTS)/6_final.gds
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(RESULTS)/6_final.sdc LIBS="$(TYP_LIBS)" \
+	  REPORT=$(REPORTS)/clock_groups.txt $(OPENROAD_RUN) scripts/clock_groups.tcl > $(LOGS)/clock_groups.log
+
 # Constraints and taps on the placed design, as CI runs them
 signoff-early: $(RESULTS)/3_4_place_resized.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff-early
