@@ -25,7 +25,7 @@ DR-9              medium    The plan's flop area used 64 um2 where ``sg13g2_sdfr
                             too small.
 DR-10             medium    Metal1 followpins and Metal5 straps both run horizontally, so the rails never reach the      Followpins join the TopMetal1 straps by stacked vias; Metal5 straps cross the SRAM rows.     flow supply check in CI; sign-off grid and ir
                             grid.
-R2-1              high      A read of a hypothesis entry or the candidate list in park waits for a stopped clock, and   The always-on read responder refuses such reads at once with ``apb_pslverr``.              ``park``
+R2-1              high      A read of a hypothesis entry or the candidate list in park waits for a stopped clock, and   The always-on read responder refuses such reads at once with ``apb_pslverr``.                ``park``
                             the stalled bus blocks the write that would unpark.
 R2-2              high      After a freeze or park the guard correlator multiplies samples across a gap in time and      Capture restarts, and the guard history clears, whenever capture resumes.                  ``gcor``
                             keeps marking its metric valid.
@@ -35,3 +35,22 @@ R2-4              high      ``presetn`` alone at the moment of a load can leave 
                             and ``acq_rst_n`` released in ``acq_clk`` can break recovery of ``pclk`` flops.             domain before it clears handshake state there.
 R2-5              high      With the engine parked, BIST has no clock, so good memories read as faulty.                  The first ``bist_en`` stage is always on and holds the ring's clock gate open.              ``bist``
 ================  ========  ==========================================================================================  ==========================================================================================  =================================================
+
+Changes during closure
+----------------------
+
+Layout runs changed the clock structure and the floorplan after the review. Each change below answers a failing case that a run showed, and the last column names the run that covers it. These changes were not put through a second review.
+
+=====  ==============================================================================================  ================================================================================================  ===========
+case   failing case                                                                                    change                                                                                            covered by
+=====  ==============================================================================================  ================================================================================================  ===========
+CL-1   The SRAM rows leave no vertical track, and at the plan's channel widths the ring's buses        Channels of 100 and 120 um and a column gap of 100 um, one buffer per channel on each             r09, r16
+       overflowed global routing by 9,873 (run r07).                                                   shared SRAM input bus, and capture registers with their select gates fixed beside their banks.
+CL-2   The tree builder merged the column gap's blockage with the macros and built the middle          The column gap's cell blockage stops at each pair of rows.                                        r16
+       channel's capture trees below row 1 and above row 4 (run r14).
+CL-3   A row that overlaps an SRAM kept its Metal1 followpin through the macro, with 2,340 LVS         Rows that overlap an SRAM or its halo are split around it after ``cut_rows``.                     r20
+       faults and 645 M1.b markers (run r16).
+CL-4   A 1 x root clock gate drove its group's tree, 261 fF with 1.64 ns of slew (run r16).            Each root gate drives one ``sg13g2_buf_16`` beside it, and the group's tree starts there.         r21
+CL-5   Sinks hung directly on long branch nets saw up to 362 ps of clock slew (run r20).               A buffer beside each such sink, shared by up to 8 sinks within 60 um.                             r21
+CL-6   Fixed channel cells drove long wires unsized, up to 3.98 ns of slew (run r20).                  Channel cells are only placed from the clock tree on, so repair sizes them.                       r21
+=====  ==============================================================================================  ================================================================================================  ===========

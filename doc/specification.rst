@@ -323,7 +323,13 @@ The SRAMs stand in the south-east as 2 columns by 4 rows, all signal pins on one
 
 No vertical layer is free over an SRAM row, so no signal may cross one. Three rules keep the ring's wiring in the channels. Every input bus shared by banks in more than one channel (address, write data, the BIST buses) gets one buffer per channel, fixed at the channel's west mouth, and only the trunk between the mouths runs north-south, in the strip. Each bank's capture register is fixed beside its read data pin, with the select gates that only its own channel's registers reach and the one-hot select register that gates them. The gated capture registers are ORed within each channel, so one 64-bit read bus leaves each channel, and the final OR and the read data register sit in the strip. Soft blockages keep the placer out of the south and middle channels, where only those fixed cells and the buffers of the channel buses stand, and each scan chain that enters a closed channel walks it out and back from its west mouth.
 
-The five root gates stand in the rows just inside the ``acq_clk`` pin, moved there before the clock tree is built. The tree builder balances the gated groups by their insertion delay, so every group's registers see about the same latency (3.5 to 4.7 ns at the slow corner in run r12), and the root gates see about 0.7 ns. A root gate's enable therefore has about 3 ns less than a period, and its drivers must stay close to the gate's inputs in logic depth.
+The five root gates stand in the rows just inside the ``acq_clk`` pin, moved there before the clock tree is built. The kit's scan clock gate comes in one size, and as the root of a group that reaches 900 um it drove 261 fF with 1.64 ns of slew (run r16). Each root gate therefore drives one ``sg13g2_buf_16`` in the row below it, and the group's tree is built from that buffer. Park still stops every gated tree, because the buffer follows the gate. On the placement of run r20 this took the root gates' output slew at the slow corner from 0.76 to 1.24 ns down to 0.12 to 0.13 ns.
+
+The tree builder balances the gated groups by their insertion delay, so every group's registers see about the same latency, 2.3 to 3.0 ns at the typical corner and 3.5 to 4.7 ns at the slow one (runs r20 and r12), while the root gates see 0.7 to 1.6 ns. A root gate's enable therefore has about 3 ns less than a period, and its drivers must stay close to the gate's inputs in logic depth. The free-running registers get the same latency through a chain of about 30 delay buffers at the root of their tree. ``make clock-report`` prints each group's latency, skew and worst clock slew at the typical corner.
+
+A register, clock gate or SRAM that the tree builder hangs directly on a branch net more than 150 um from the net's driver gets a buffer beside it, shared by up to 8 such sinks within a 60 um box. Without it, such sinks saw up to 362 ps of clock slew at the typical corner (run r20), against a limit of 150 ps.
+
+The capture registers, their select gates and the channel bus buffers are fixed by the floorplan until the clock tree is built, and only placed after it, so that repair can size them for the channel wires that they drive.
 
 Each capture group's tree must stay in its own channel, since a leaf net that crosses a row has no vertical track. The tree builder merges touching hard blockages and macros into one obstruction and moves buffers out of it, so the cell blockage of the column gap stops at each pair of rows and leaves the middle channel open. With one blockage over all four rows, the trees of the middle channel's capture groups were built below row 1 and above row 4 (run r14). A clock net over the fanout limit of 8 after the tree gets one buffer for each group of up to 8 loads.
 
