@@ -338,3 +338,4 @@ ci:
 	$(MAKE) place THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS)/3_4_place_resized.odb --out build/signoff-early
 	$(MAKE) check-floorplan check-floorplan-selftest
+include views.mk
