@@ -37,7 +37,7 @@ The chip grid meets the block from TopMetal2. We expect horizontal TopMetal2 str
 IR drop
 ~~~~~~~
 
-The specification's limit is a static drop of 3% per rail, and it is shared between the block and the chip because their drops add. The flow's own analysis of run r17 (its final report, with the supply applied at the TopMetal1 pins) gave:
+The specification's limit is a static drop of 3% per rail, and it is divided between the block and the chip because their drops add. The flow's own analysis of run r17 (its final report, with the supply applied at the TopMetal1 pins) gave:
 
 =======  ================  ================  ==============================
 rail     worst drop        share of 1.2 V    left for the chip grid

@@ -6,7 +6,7 @@ read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 
 # The port budgets refer to the register nearest the mean clock arrival,
-# which the budget helper looks for only once it is told that the tree is
+# which the budget procedure looks for only once it is told that the tree is
 # built. It then propagates the clocks itself.
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
