@@ -204,7 +204,7 @@ On run r17 the read-back check gave:
 Power
 -----
 
-Full load is replay search of a frozen snapshot of one stream with tracking of both live streams, and idle is park with both clocks running and APB alive (hopeite-acq specification, Park and the clocks). ``make power-figures`` runs the testbench's sustained workload on the final netlist, dumps its load and idle windows, and analyses each window in OpenSTA with the corner's libraries and parasitics. On run r17's database the two windows are 52,761.0 to 70,258.4 ns and 91,161.0 to 117,517.9 ns of that run, and the figures in mW are:
+Full load is replay search of a frozen snapshot of one stream with tracking of both live streams, and idle is park with both clocks running and APB alive (hopeite-acq specification, Park and the clocks). ``make power-figures`` runs the testbench's sustained workload on the final netlist, dumps its load and idle windows, and analyses each window in OpenSTA with the corner's libraries and parasitics. On run r17's database the two windows are 52,761.0 to 70,258.4 ns and 91,161.0 to 117,517.9 ns of the workload run, and the figures in mW are:
 
 =======  =======  ========  ===============  ===========  ========
 window   corner   total     standard cells   clock tree   SRAMs
@@ -217,7 +217,7 @@ load     fast     103.478   102.783          33.328       0.695
 idle     fast     3.298     3.294            2.747        0.004
 =======  =======  ========  ===============  ===========  ========
 
-Standard cells are everything but the SRAMs. The clock tree is the part of the standard cells whose outputs drive a clock network (tree buffers and inverters, root gates and the fine-grained gates), as OpenSTA's power report groups it, so it is counted in idle as the specification requires. Idle standard-cell power is 3.18% of full load at the typical corner (3.20% at slow and at fast), against the specification's limit of 15%. Most of the idle power is the free-running part of the ``acq_clk`` tree (the buffers named ``clkbuf_*_acq_clk``), which feeds the root gates and the registers that stay on in park.
+Standard cells are everything but the SRAMs. The clock tree is the part of the standard cells whose outputs drive a clock network (tree buffers and inverters, root gates and the fine-grained gates), as OpenSTA's power report groups it, so it is counted in idle as the specification requires. Idle standard-cell power is 3.18% of full load at the typical corner (3.20% at slow and at fast), against the specification's limit of 15%. Most of the idle power is the free-running part of the ``acq_clk`` tree (the buffers named ``clkbuf_*_acq_clk*``), which feeds the root gates and the registers that stay on in park.
 
 The SRAM figures rest on the macros' Liberty power data and are estimates. The slow corner's lower supply (1.08 V) makes its dynamic power lower than at typical.
 
