@@ -74,7 +74,8 @@
       "+test=clip",
       "+test=park",
       "+test=regs",
-      "+test=latency"
+      "+test=latency",
+      "+test=early_late"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1304,7 +1304,130 @@ def latency():
     return sc
 
 
-RUNS = (workload, live_search, gcor, handover, bist, reset_acq, reset_apb, clip_case, park, regs, latency)
+def step_of(dll, dll_thr):
+    """Timing step that an integrator value gives at a symbol end: +1, 0 or -1."""
+    if dll > 0 and dll >= dll_thr:
+        return 1
+    if dll < 0 and dll <= -dll_thr:
+        return -1
+    return 0
+
+
+def burst_fits(state, samples, end, wanted, config):
+    """Runs the model over the updates that see a burst placed around the symbol end at update
+    end. True if that update closes the symbol with the wanted energy outcome from an integrator
+    of 0, so that each outcome gives its own tau, and the next update's phase error differs
+    under each tau that another outcome would give."""
+    for n in range(end - 17, end + 22):
+        if n == end:
+            dll_before, tau_before = state.dll, state.tau
+        if n == end + 1:
+            kept = hm.TrackState(**vars(state))
+        update, _ = hm.track_update(state, samples, n, config)
+        if n == end:
+            steps = [step_of(hm.saturate(dll_before + d, 8), config.dll_thr) for d in (-1, 0, 1)]
+            if not update.symbol_end or len(set(steps)) != 3 or update.dll_step != wanted:
+                return False
+        elif update.symbol_end:
+            return False
+        if n == end + 1:
+            for step in steps:
+                other = hm.TrackState(**vars(kept))
+                other.tau = (tau_before + step) % 64
+                if step != steps[wanted + 1] and hm.track_update(other, samples, n, config)[0].error == update.error:
+                    return False
+    return True
+
+
+def planned_stream(seed, lead, tau, symbols, order, config):
+    """Samples of one tracked path, zero except for a burst around every symbol end, and the
+    energy outcome of each symbol's last update (from order in turn). A burst that starts at
+    the last sample of the symbol gives the outcome +1, one that starts after it gives 0, and
+    one that starts 17 samples earlier is drawn until it gives -1. Tracking starts after lead,
+    whose last 18 samples must be zero, with tau loaded and freq 0."""
+    rng = random.Random(seed)
+    samples = list(lead)
+    state = hm.TrackState()
+    hm.track_load(state, tau, 0)
+    outcomes = []
+
+    def silence(count):
+        for _ in range(count):
+            samples.append((0, 0))
+            hm.track_update(state, samples, len(samples) - 1, config)
+
+    for symbol in range(symbols):
+        wanted = order[symbol % len(order)]
+
+        # a symbol end in silence clears what the last burst left in the integrator
+        while state.dll != 0:
+            silence(1)
+        start = len(samples)
+        end = start + 20 + (state.tau - start - 20) % 64
+        silence(end - 17 - start)
+        first = {1: end, 0: end + 1, -1: end - 17}[wanted]
+        for _ in range(5000):
+            length = rng.randint(1, end + 5 - first)
+            scale = rng.choice((3, 10, 30, 60))
+            trial = samples + [(0, 0)] * (first - len(samples))
+            trial += [(rng.randint(-scale, scale), rng.randint(-scale, scale)) for _ in range(length)]
+            trial += [(0, 0)] * (end + 22 - len(trial))
+            probe = hm.TrackState(**vars(state))
+            if burst_fits(probe, trial, end, wanted, config):
+                break
+        else:
+            raise RuntimeError(f"no burst fits symbol {symbol} of stream {seed}")
+        samples[:] = trial
+        state = probe
+        outcomes.append(wanted)
+    return samples, outcomes
+
+
+def early_late():
+    sc = Scenario("early_late")
+    chips = random_chips(124)
+    config = hm.TrackConfig(tuple(hm.uw_registers(chips)), 8, 0, 1, 0)
+    snapshot = Source(122, chips, 9, rate_for_step(24), 44, 6, 0.15)
+    lead = [snapshot.next() for _ in range(300)] + [(0, 0)] * 20
+    sat, sat_outcomes = planned_stream(123, lead, 14, 21, (1, 0, -1), config)
+    ter, ter_outcomes = planned_stream(124, [], 14, 21, (0, -1, 1), config)
+    tracked = max(len(sat) - len(lead), len(ter))
+    sat += [(0, 0)] * (tracked + len(lead) - len(sat))
+    ter += [(0, 0)] * (tracked - len(ter))
+    print(f"early_late   outcomes sat {sat_outcomes}, ter {ter_outcomes}")
+    sc.source(SAT, ListSource(sat))
+    sc.source(TER, ListSource(ter))
+    base_config(sc, chips, kp=8, ki=0, dll_thr=1, lock_thr=0)
+    sc.ctrl(park=0, sat_en=1, ter_en=1, capture=1, ring_src=0)
+    sc.commit(load=True)
+    sc.stream_samples(sat=len(lead))
+    sc.ctrl(capture=0)
+    replay(sc, 0, 236, 0)
+    for path in (SAT, TER):
+        sc.trk(path, 14, 0)
+    sc.ctrl(trk_sat_en=1, trk_ter_en=1)
+    sc.commit(load=True, loads=(SAT, TER))
+
+    # Both paths in one cycle at the sample rate against replay searches that are restarted
+    # before they end. The terrestrial update is processed second, so its symbol ends leave the
+    # least time before the next sample, which must already take its chips from the new tau.
+    sc.op(OP_LAT_CLEAR)
+    sc.chunk(sat=tracked, ter=tracked)
+    for _ in range(tracked * 15 // 2500):
+        sc.commit(start=True)
+        sc.wait(2500)
+    sc.chunk_end()
+    sc.op(OP_LAT_SPREAD, 3)
+    sc.trk_end()
+    sc.search_wait()
+    sc.cands()
+    for path in (SAT, TER):
+        sc.state(path)
+        sc.hyp_track(path)
+    return sc
+
+
+RUNS = (workload, live_search, gcor, handover, bist, reset_acq, reset_apb, clip_case, park, regs, latency, early_late)
 
 
 def main():
