@@ -338,3 +338,13 @@ ci:
 	$(MAKE) place THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS)/3_4_place_resized.odb --out build/signoff-early
 	$(MAKE) check-floorplan check-floorplan-selftest
+
+# Surviving mutants: each one proven equivalent at its module's ports from
+# the reset state, and the self-test that an observable change is refused
+.PHONY: check-mutant-equiv check-mutant-equiv-selftest
+
+check-mutant-equiv:
+	$(PYTHON) tests/formal/mutant_equiv.py --out $(BUILD)/mutant_equiv
+
+check-mutant-equiv-selftest:
+	$(PYTHON) tests/formal/mutant_equiv.py --selftest --out $(BUILD)/mutant_equiv_selftest
