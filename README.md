@@ -41,7 +41,7 @@ Slack is at the slow corner for setup and at the fast corner for hold, with the 
 | offset throughput | 48/L = 12 cycles | `search_offset_cycles` 12, `offset_cycles` 13.846 | 5ac7725 | met |
 | tracking latency | at most 10 cycles | `track_latency_cycles` 9 | 5ac7725 | met |
 | coverage | lines and branches at least 90% | 99.89% lines, 99.42% branches | 5ac7725 | met |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20; six survivors argued unobservable from the RTL, not proven (testbench notes, Surviving mutants) | 5f060c6 | met, survivors open |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20; six survivors argued unobservable from the RTL, not proven (testbench notes, Surviving mutants); the same with twelve runs | 5f060c6; sign-off run of 5927cf7 | met, survivors open |
 
 ## Closed and open
 
@@ -54,7 +54,7 @@ Open:
 * DRC. The kit's main deck finds only 645 M1.b markers, all on the same followpin. The extra decks took over an hour on r16's GDS and had not reported at landing, as in r14.
 * Global routing leaves an overflow of 2, which the detailed router resolves.
 * The third round of RTL path fixes on the branch `rtl-timing3` (commit d34792e) is not merged. The frozen RTL meets the placement target with the full setup repair, so the freeze stands.
-* The six surviving mutants are argued unobservable from the RTL but not proven. The bench does not notice the tracking slice picking the wrong one of its three energy outcomes.
+* The six surviving mutants are argued unobservable from the RTL but not proven. Module-level equivalence checks (`make check-mutant-equiv`) show that three of them reach their own module's ports, and the others had not closed at landing (testbench notes, Surviving mutants). The run `early_late` now catches the tracking slice picking the wrong one of its three energy outcomes.
 
 ## Building and testing
 
