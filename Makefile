@@ -324,6 +324,7 @@ ci:
 	$(MAKE) place THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS)/3_4_place_resized.odb --out build/signoff-early
 	$(MAKE) check-floorplan check-floorplan-selftest
+
 # Surviving mutants: each checked for equivalence at its own module's
 # ports from the reset state, and the self-test that an observable change
 # is refused. No survivor is proven yet (testbench notes, Equivalence checks).
