@@ -3,7 +3,7 @@ hopeite-acq integration notes
 
 ``hopeite_acq`` is placed once on the receiver chip as a hard block, between the two tuner front ends in the west and the demodulator in the east. It is a flat layout on IHP SG13G2 with eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros inside, two asynchronous clocks (``acq_clk`` at 137.14 MHz and ``pclk`` at 50 MHz) and one supply pair.
 
-The block is not signed off yet (see Open items). Every figure below names the run that made it. The development figures are from the final routed database of run r17, and they are replaced by the figures of the signed-off run once it exists.
+The block is not signed off yet (see Open items). Every figure below names the run that made it. The development figures are from the final routed database of run r20, and they are replaced by the figures of the signed-off run once it exists.
 
 Outline and pins
 ----------------
@@ -14,7 +14,7 @@ The 464 signal pins sit on the die edge, each 0.2 um wide, on Metal2 on the nort
 
 .. include:: integration_pins.rst
 
-In run r17 the edges hold 86 pins on the north edge, 36 on the west, 108 on the east and 234 on the south. The chip's routes must reach each pin from outside the outline, on the pin's own layer.
+In run r20 the edges hold 86 pins on the north edge, 36 on the west, 108 on the east and 234 on the south. The chip's routes must reach each pin from outside the outline, on the pin's own layer.
 
 The LEF abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline, because the block routes signals on Metal1 to Metal5, carries its grid on Metal5 and TopMetal1, and is filled on every one of those layers. No chip wire may cross the block below TopMetal2. TopMetal2 is left free for the chip.
 
@@ -37,7 +37,7 @@ The chip grid meets the block from TopMetal2. We expect horizontal TopMetal2 str
 IR drop
 ~~~~~~~
 
-The specification's limit is a static drop of 3% per rail, and it is divided between the block and the chip because their drops add. The flow's own analysis of run r17 (its final report, with the supply applied at the TopMetal1 pins) gave:
+The specification's limit is a static drop of 3% per rail, and it is divided between the block and the chip because their drops add. The flow's own analysis of run r20 (its final report, with the supply applied at the TopMetal1 pins) gave:
 
 =======  ================  ================  ==============================
 rail     worst drop        share of 1.2 V    left for the chip grid
@@ -58,7 +58,7 @@ clock         frequency    pin                    notes
 ``pclk``      50 MHz       north, x = 1,055.5 um  APB clock, asynchronous to ``acq_clk``, 25 MHz in scan shift
 ============  ===========  =====================  ===============================================================
 
-Both trees are built inside the block, so the chip delivers each clock to the pin only. The insertion delay from the pin to the block's registers is in the timing models as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``. In run r17 it is:
+Both trees are built inside the block, so the chip delivers each clock to the pin only. The insertion delay from the pin to the block's registers is in the timing models as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``. In run r20 it is:
 
 ===========  ==================  ==================
 clock        slow corner         fast corner
@@ -126,7 +126,7 @@ The two resets are not timed against a clock. Inside the block their assertion r
 Scan and BIST
 -------------
 
-There are nine scan chains of muxed-D flops, stitched by placement. In run r17 they are:
+There are nine scan chains of muxed-D flops, stitched by placement. In run r20 they are:
 
 ==========  ==========  ========================
 chains      clock       length (flops)
@@ -181,7 +181,7 @@ Timing models
 Constraints
   Each mode's SDC read on the routed database with propagated clocks at the slow and fast corners, and written back with ``write_sdc``. The result is flat and numeric and sources nothing. The port budgets keep their ``-reference_pin``, a register clock pin inside the block, so they read only with the netlist. With the timing models the chip applies its own budgets at the block's pins.
 
-On run r17 the read-back check gave:
+On run r20 the read-back check gave:
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ On run r17 the read-back check gave:
 Power
 -----
 
-Full load is replay search of a frozen snapshot of one stream with tracking of both live streams, and idle is park with both clocks running and APB alive (hopeite-acq specification, Park and the clocks). ``make power-figures`` runs the testbench's sustained workload on the final netlist, dumps its load and idle windows, and analyses each window in OpenSTA with the corner's libraries and parasitics. On run r17's database the two windows are 52,761.0 to 70,258.4 ns and 91,161.0 to 117,517.9 ns of the workload run, and the figures in mW are:
+Full load is replay search of a frozen snapshot of one stream with tracking of both live streams, and idle is park with both clocks running and APB alive (hopeite-acq specification, Park and the clocks). ``make power-figures`` runs the testbench's sustained workload on the final netlist, dumps its load and idle windows, and analyses each window in OpenSTA with the corner's libraries and parasitics. On run r20's database the two windows are 52,761.0 to 70,258.4 ns and 91,161.0 to 117,517.9 ns of the workload run, and the figures in mW are:
 
 =======  =======  ========  ===============  ===========  ========
 window   corner   total     standard cells   clock tree   SRAMs
@@ -226,10 +226,10 @@ Open items
 
 These are the items that the final figures must close before hand-off:
 
-- The block is not signed off. The views above were built from run r17's routed database to develop the flow of views. They must be rebuilt from the routed database of the run that signs off, and every figure in these notes replaced by that run's.
+- The block is not signed off. The views above were built from run r20's routed database to develop the flow of views. They must be rebuilt from the routed database of the run that signs off, and every figure in these notes replaced by that run's.
 - The flow fills TopMetal2, which belongs to the chip. The view of the GDS removes that fill, so it differs from the GDS that sign-off's DRC and LVS judge on TopMetal2 only. DRC and LVS have not been run on the view itself. The flow should stop filling TopMetal2.
 - The timing models cover the functional mode only. The chip's scan and BIST timing must be run on the netlist with the shift and bist constraints.
 - The timing models give ``VDD`` and ``VSS`` as plain pins, not ``pg_pin`` groups, and carry no power data.
-- The IR-drop share above comes from the flow's analysis with the flow's own power estimate, not with the measured activity, and from run r17.
+- The IR-drop share above comes from the flow's analysis with the flow's own power estimate, not with the measured activity, and from run r20.
 - The power figures come from a zero-delay simulation of the netlist, so glitch power is not counted.
 - The flat SDC names a register clock pin inside the block as the reference of every port budget. That register changes with every layout, so the SDC must be written again from the database that is handed off.
