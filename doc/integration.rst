@@ -3,7 +3,7 @@ hopeite-acq integration notes
 
 ``hopeite_acq`` is placed once on the receiver chip as a hard block, between the two tuner front ends in the west and the demodulator in the east. It is a flat layout on IHP SG13G2 with eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros inside, two asynchronous clocks (``acq_clk`` at 137.14 MHz and ``pclk`` at 50 MHz) and one supply pair.
 
-The block is not signed off yet (see Open items). Every figure below names the run that made it. The development figures are from the final routed database of run r20, and they are replaced by the figures of the signed-off run once it exists.
+The block is not signed off yet (see Open items). Every figure below names the run that made it. The views, the read-back figures and the power figures are from release 1.0, the routed database of run r21. Figures marked run r20 come from the earlier routed database of the same floorplan and pins and were not read again on r21.
 
 Outline and pins
 ----------------
@@ -181,7 +181,7 @@ Timing models
 Constraints
   Each mode's SDC read on the routed database with propagated clocks at the slow and fast corners, and written back with ``write_sdc``. The result is flat and numeric and sources nothing. The port budgets keep their ``-reference_pin``, a register clock pin inside the block, so they read only with the netlist. With the timing models the chip applies its own budgets at the block's pins.
 
-On run r20 the read-back check gave:
+On run r21 the read-back check gave:
 
 .. list-table::
    :header-rows: 1
@@ -191,33 +191,33 @@ On run r20 the read-back check gave:
    * - LEF
      - 466 pins (464 signal, ``VDD`` and ``VSS``), pins equal to the database's in name, layer and position, 320 on Metal2 and 144 on Metal3, obstructions on Metal1 to Metal5 and TopMetal1, none on TopMetal2
    * - netlist
-     - 94,668 cells, 94,915 nets, 464 ports, 8 SRAMs
+     - 96,508 cells, 96,754 nets, 464 ports, 8 SRAMs
    * - netlist with supplies
-     - 95,355 cells, each with ``VDD`` and ``VSS``, 466 ports
+     - 97,260 cells, each with ``VDD`` and ``VSS``, 466 ports
    * - timing models
      - 466 pins and 702 arcs at each corner: 241 setup, 239 hold, 218 clock to output and 4 insertion delays
    * - parasitics
-     - 94,915 nets, 1,179.4 pF nominal, 1.12 and 0.88 of it at slow and fast
+     - 96,754 nets, 1,191.4 pF nominal, 1.12 and 0.88 of it at slow and fast
    * - constraints
      - two clocks in each mode, 7.2917 and 20 ns in func and bist, 40 ns in shift
 
 Power
 -----
 
-Full load is replay search of a frozen snapshot of one stream with tracking of both live streams, and idle is park with both clocks running and APB alive (hopeite-acq specification, Park and the clocks). ``make power-figures`` runs the testbench's sustained workload on the final netlist, dumps its load and idle windows, and analyses each window in OpenSTA with the corner's libraries and parasitics. On run r20's database the two windows are 52,761.0 to 70,258.4 ns and 91,161.0 to 117,517.9 ns of the workload run, and the figures in mW are:
+Full load is replay search of a frozen snapshot of one stream with tracking of both live streams, and idle is park with both clocks running and APB alive (hopeite-acq specification, Park and the clocks). ``make power-figures`` runs the testbench's sustained workload on the final netlist, dumps its load and idle windows, and analyses each window in OpenSTA with the corner's libraries and parasitics. On run r21's database the two windows are 52,761.0 to 70,258.4 ns and 91,161.0 to 117,517.9 ns of the workload run, and the figures in mW are:
 
 =======  =======  ========  ===============  ===========  ========
 window   corner   total     standard cells   clock tree   SRAMs
 =======  =======  ========  ===============  ===========  ========
-load     typical  85.493    84.998           27.629       0.495
-idle     typical  2.706     2.704            2.260        0.002
-load     slow     71.425    70.848           22.580       0.577
-idle     slow     2.279     2.268            1.845        0.011
-load     fast     103.478   102.783          33.328       0.695
-idle     fast     3.298     3.294            2.747        0.004
+load     typical  91.524    91.029           33.495       0.495
+idle     typical  3.120     3.118            2.673        0.002
+load     slow     76.235    75.658           27.263       0.577
+idle     slow     2.614     2.604            2.178        0.011
+load     fast     110.962   110.267          40.595       0.695
+idle     fast     3.809     3.806            3.258        0.004
 =======  =======  ========  ===============  ===========  ========
 
-Standard cells are everything but the SRAMs. The clock tree is the part of the standard cells whose outputs drive a clock network (tree buffers and inverters, root gates and the fine-grained gates), as OpenSTA's power report groups it, so it is counted in idle as the specification requires. Idle standard-cell power is 3.18% of full load at the typical corner (3.20% at slow and at fast), against the specification's limit of 15%. Most of the idle power is the free-running part of the ``acq_clk`` tree (the buffers named ``clkbuf_*_acq_clk*``), which feeds the root gates and the registers that stay on in park.
+Standard cells are everything but the SRAMs. The clock tree is the part of the standard cells whose outputs drive a clock network (tree buffers and inverters, root gates and the fine-grained gates), as OpenSTA's power report groups it, so it is counted in idle as the specification requires. Idle standard-cell power is 3.43% of full load at the typical corner (3.44% at slow, 3.45% at fast), against the specification's limit of 15%. Most of the idle power is the free-running part of the ``acq_clk`` tree (the buffers named ``clkbuf_*_acq_clk*``), which feeds the root gates and the registers that stay on in park.
 
 The SRAM figures rest on the macros' Liberty power data and are estimates. The slow corner's lower supply (1.08 V) makes its dynamic power lower than at typical.
 
@@ -226,7 +226,7 @@ Open items
 
 These are the items that the final figures must close before hand-off:
 
-- The block is not signed off. The views above were built from run r20's routed database to develop the flow of views. They must be rebuilt from the routed database of the run that signs off, and every figure in these notes replaced by that run's.
+- The block is not signed off. Release 1.0 hands off run r21's database with the sign-off misses listed in the README (recovery, setup and hold, electrical, clocks and antenna). The views must be rebuilt from the routed database of the run that signs off.
 - The flow fills TopMetal2, which belongs to the chip. The view of the GDS removes that fill, so it differs from the GDS that sign-off's DRC and LVS judge on TopMetal2 only. DRC and LVS have not been run on the view itself. The flow should stop filling TopMetal2.
 - The timing models cover the functional mode only. The chip's scan and BIST timing must be run on the netlist with the shift and bist constraints.
 - The timing models give ``VDD`` and ``VSS`` as plain pins, not ``pg_pin`` groups, and carry no power data.

@@ -26,6 +26,8 @@ r17   5da303a  placement (CI)         +0.014 ns   0.0 ns     +0.046 ns   (r)    
 r18   0d0c8b0  ECO, reroute stopped   -0.192 ns   -8.1 ns    +0.050 ns   (s)       none   (c)           (c)
 r19   0d0c8b0  placement (CI)         +0.001 ns   0.0 ns     +0.042 ns   (t)       none   1.332 mm2     88,932
 r20   5da303a  filled GDS, sign-off   -1.741 ns   -65.2 ns   -0.096 ns   7 (u)     0 (v)  1.451 mm2     (c)
+r21   ed33c83  filled GDS, sign-off   -0.914 ns   -14.1 ns   -0.035 ns   1 (w)     0 (v)  1.488 mm2     (c)
+r22   3428263  placement (CI)         +0.011 ns   0.0 ns     +0.036 ns   (y)       none   1.332 mm2     89,002
 ====  =======  =====================  ==========  =========  ==========  ========  =====  ============  ==========
 
 (a) Only the placement report's short global route was run, with 11,299 congested places.
@@ -67,6 +69,10 @@ r20   5da303a  filled GDS, sign-off   -1.741 ns   -65.2 ns   -0.096 ns   7 (u)  
 (u) Slack from the sign-off run on extracted parasitics. After placement this layout read -0.203 ns (6 threads, see r17) and, at 8 threads, the placement of r17.
 
 (v) The detailed router's count after its antenna rounds. Sign-off's routing check and the main DRC deck passed.
+
+(w) Slack from the sign-off run. Recovery, which the table leaves out, was -3.487 ns. After placement this is r20's placement.
+
+(y) Only the placement report's short global route was run, with 285 congested places.
 
 r01: first synthesis and placement
 ----------------------------------
@@ -377,3 +383,76 @@ The row split works. LVS matches every pin of every instance and the main DRC de
 Both layouts had no repair on routed wires, and their misses have the same causes. The recovery path shows the worst of them. The engine reset leaves its synchronizer through a 2 x NAND that drives 299 fF and a 1 x buffer (``fanout5971``) that drives 423 fF with 2.66 ns of slew, so it reaches ``u_seq/search_done_count[8]`` 7.7 ns after the launch. Placement and global-route repair had sized these for about half that load (see r21). The launch clock also carries the 3.1 ns delay chain of the free-running tree. The worst clock slews are registers that the tree builder hung directly on long branch nets, such as ``u_ring/count[11]`` on a level-3 net of ``clk_ring_regs`` 1,100 um wide.
 
 DRC took 36 minutes and LVS 32. The extra DRC decks were left out (``[decks] extra_rules = false``), as a release of a design of over 10,000 cells leaves them out, and r16's run had them going for over 2.5 hours. Density was not checked either. The sign-off command now also has a ``record`` item, which compares the run's main figures with ``runs/signoff.csv``, and it failed because that file did not exist yet.
+
+r21: root buffers, calibrated wires and repair on routed wires
+--------------------------------------------------------------
+
+Run r20 showed the causes, and this run (commits 6c5339e to ed33c83, 8 threads) puts every fix that they justify into one layout. It starts from r20's placement, which the flow's content keys take over unchanged, because nothing up to placement changed.
+
+The clock tree changes were judged first on r20's placement, with the tree stage alone at 4 threads. Giving each root gate an ``sg13g2_buf_16`` took the gates' output slew at the slow corner from 0.76 to 1.24 ns down to 0.12 to 0.13 ns. The tree builder's latency balancing then inserted 599 delay buffers instead of 364, and the latest register latency rose from 4.64 to 5.23 ns at the slow corner on placement parasitics. The balancer pads every branch to the slowest one, and which branch set the higher target was not traced. A second trial with ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only, a root buffer of ``sg13g2_buf_16`` and 200 um between buffers was worse on every count (latency up to 6.57 ns, setup -0.59 ns and hold -0.96 ns after the repair), so the buffer list stays. Insertion delay was not brought down in this run::
+
+  trial                          delay buffers  latency, slow   root gate slew   after repair
+  r20's tree                     364            1.58 to 4.64    0.76 to 1.24     -0.02 / +0.05
+  root buffers                   599            1.76 to 5.23    0.12 to 0.13     -0.10 / +0.05
+  root buffers, strong tree      474            1.37 to 6.57    (not read)       -0.59 / -0.96
+
+Sinks that the tree builder hangs directly on branch nets more than 150 um from their driver now get a buffer beside them (285 nets, 390 buffers), and the clock tree stage ended at -0.10 ns of setup and +0.03 ns of hold with 1,417 hold buffers.
+
+For the wires, r17's database was extracted and compared per layer with the estimates that placement and global routing use (``scripts/rc_compare.tcl``, slow corner). Over nets of at least 20 um with 90% of their length on one layer::
+
+  layer    nets   extracted C  estimate C   extracted R   estimate R    (fF/um, ohm/um)
+  Metal2   1081   0.138        0.169        0.442         2.535
+  Metal3   4271   0.183        0.183        0.445         1.543
+  Metal4    985   0.163        0.166        0.437         0.631
+  Metal5   1127   0.187        0.0857       0.442         0.684
+  vias                                      20 ohm        2 ohm
+
+The gap between global-route and extracted setup comes from data nets, long Metal5 nets above all, whose extracted capacitance was 2.2 to 2.9 times the estimate (``u_ring/selected_data[41]`` 165 against 62 fF), and from the engine reset's fanout nets, which run half on Metal5. On the 20 worst paths of r17 the estimate was 0.94 ns optimistic, 0.97 ns of it in data delay, while the clock read 0.12 ns pessimistic. Global-route repair now uses 0.44 ohm/um on every layer, 20 ohm a via and the extracted capacitance per global-route micron, with a 20% margin on slew and capacitance. The comparison found afterwards that capacitance per routed micron (0.138, 0.183, 0.163 and 0.187 fF/um) tracks extracted timing better (top-20 error 0.30 ns against 0.67 ns), which this run does not have yet.
+
+Global routing with thirty rounds left an overflow of 1, on Metal3 in the middle channel at its west mouth (x = 907 um), against 7 after ten rounds. Repair on the new parasitics found 142 slew and 28 capacitance violations that the old estimate had not shown, and inserted 233 buffers. Setup repair then left -0.237 ns (TNS -7.7 ns) and hold +0.032 ns.
+
+Detailed routing reached 0 violations in its seventh round (26,784, 5,754, 5,082, 54, 5, 5, 0) in 48 minutes. The antenna rounds inserted 588 and then 50 diodes, and left 4 nets. The repair on routed wires then ran in the router's own session (``postroute.tcl``). Its extraction, scaled as sign-off scales it, read::
+
+  Routed: setup WNS -3.213 ns TNS -100.744 ns (slow), hold WNS -0.199 ns (slow) -0.167 ns (fast)
+
+It found 50 slew, 36 fanout and 78 capacitance violations and inserted 74 buffers, resized 185 cells on 289 failing setup endpoints (its own estimate then read -0.639 ns, TNS -10.5 ns, on the old wires of the nets it touched), and inserted 380 hold buffers for 385 hold endpoints. It removed the wires of the 3,104 nets whose pins or cells changed, and the router, called with the main pass's own arguments, routed them again without stopping (19,822, 2,281, 1,873, 106, 14, 0 violations), which r18's reloaded database could not do. A last antenna round added 114 diodes and left 3 nets. The stage took 47 minutes, and the whole route stage 2 hours 7 minutes.
+
+The clock groups at the typical corner, from ``make clock-report`` (latency and skew over register and SRAM clock pins, slew over every sink)::
+
+  group     sinks    min ns    max ns   skew ns   slew ps  worst slew at
+  free        521     2.853     3.275     0.421     108.0  u_apb_engine/cfg_uw[123]
+  gcor        718     2.798     3.367     0.569     121.6  u_gcor/gcor_phase[1]
+  pclk        842     1.390     1.746     0.357     127.4  u_apb_regs/hold_uw[120]
+  ring        946     2.628     3.207     0.579     309.9  u_ring/sel_hot[2]
+  search     5583     2.528     3.078     0.550     124.5  u_lane2/track_select[4]
+  sin         682     2.749     2.999     0.249      93.1  u_sin/u_sat.held_valid
+  trk         552     2.580     3.088     0.508     107.0  u_trk/u_path
+
+On r20 the same report read up to 362 ps of clock slew (``u_ring/count[11]``) and a latest latency of 3.04 ns. Every group but the ring stays under 150 ps, and in the ring the worst is ``u_ring/sel_hot[2]``. The latest latency rose by 0.33 ns, in line with the higher target of the tree builder's balancing.
+
+The release run (``signoff run signoff/hopeite_acq.toml --release``, at commit 3428263) judged r21's GDS with the release bars and reported ``SIGNOFF FAIL``: 25 checks passed, and antenna, slack, clocks, electrical and record failed, the last because ``runs/signoff.csv`` had no row yet. A whole run with ``--record`` started beside it was killed by the kernel's out-of-memory killer (a sign-off process of 10 GB, with the views and the power figures running as well) and was started again on its own. Against r20::
+
+  check        r20                                         r21
+  slack        setup -1.741 (TNS -65.2), recovery -1.513   setup -0.914 (TNS -14.1, 58 endpoints), recovery -3.487 (1,393 endpoints)
+  hold         -0.093 (slow), -0.096 (fast)                -0.026 (slow), -0.035 (fast), 8 endpoints
+  electrical   221 slew (worst 3.98 ns), 16 capacitance    39 slew (worst 4.56 ns, u_ring/_1580_), 7 capacitance (488 fF)
+  clocks       clock slew 362 ps (11 pins)                 clock slew 310 ps (1 pin, u_ring/sel_hot[2]), port skew 0.793 ns (1 of 378)
+  antenna      4 nets, worst 275                           3 nets, worst 453 (u_ring/bist_bm_q[33] at a hold buffer)
+  lvs, drc     pass (main deck)                            pass (main deck)
+  ir, routing  pass                                        pass
+
+Setup, hold and the electrical misses fell as far as the repair on routed wires could take them in one round, and the clock slew fell from 11 pins to one. Recovery got worse. On its worst path the engine reset passes ``fanout14586``, a 1 x buffer driving 488 fF with 3.08 ns of slew, and then up to eight levels of 1 x fanout buffers. Those buffers are numbered after the global-route repair's, so the repair on routed wires added them, and it sized them when their nets had no wires. The next pass must estimate the new nets' wires (global routing of the changed nets before the repair reads them), keep 1 x buffers out of fanout repair, and build the reset tree for its loads before routing. The three antenna nets are on the BIST buses at hold buffers that the same repair inserted, whose reroute had only one antenna round. The port skew miss is ``u_gcor/best_pos[0]``, clocked at 5.121 ns against a mean of 4.328 ns at the slow corner.
+
+On the final netlist the project's own checks passed: four-state (control and data outputs known after reset in 25,283 and 18,566 checks), scan shift (nine chains at their traced lengths, no bank enable raised, 162 s) and idle power (``make check-idle-power`` with the flow's final SPEF, 3.42% of full load, and ``make power-figures`` on the views' typical SPEF, 3.43%). ``make views`` built every view from this database and ``make check-views`` passed. The sign-off figures were written to ``runs/signoff.csv``. The picture is ``r21_route.png``.
+
+r22: the merged bench placed by CI
+----------------------------------
+
+``.ci/run`` on a clean clone of commit 3428263 passed in 21 minutes at 8 threads, with the bench 16 of 16 (twelve runs, ``early_late`` among them), the mutant item passing and every item of the floorplan and scan check::
+
+  setup WNS slow 0.011 ns
+  hold WNS fast 0.036 ns
+  acq_clk period_min = 7.28 fmax = 137.36
+  global route: 285 congested places
+
+The placement equals that of commit ed33c83 (CI's run of it gave the same figures), as nothing up to placement changed.
