@@ -325,7 +325,7 @@ No vertical layer is free over an SRAM row, so no signal may cross one. Three ru
 
 The five root gates stand in the rows just inside the ``acq_clk`` pin, moved there before the clock tree is built. The kit's scan clock gate comes in one size, and as the root of a group that reaches 900 um it drove 261 fF with 1.64 ns of slew (run r16). Each root gate therefore drives one ``sg13g2_buf_16`` in the row below it, and the group's tree is built from that buffer. Park still stops every gated tree, because the buffer follows the gate. On the placement of run r20 this took the root gates' output slew at the slow corner from 0.76 to 1.24 ns down to 0.12 to 0.13 ns.
 
-The tree builder balances the gated groups by their insertion delay, so every group's registers see about the same latency, 2.3 to 3.0 ns at the typical corner and 3.5 to 4.7 ns at the slow one (runs r20 and r12), while the root gates see 0.7 to 1.6 ns. A root gate's enable therefore has about 3 ns less than a period, and its drivers must stay close to the gate's inputs in logic depth. The free-running registers get the same latency through a chain of about 30 delay buffers at the root of their tree. ``make clock-report`` prints each group's latency, skew and worst clock slew at the typical corner.
+The tree builder balances the gated groups by their insertion delay, so every group's registers see about the same latency, 2.5 to 3.4 ns at the typical corner (run r21) and 3.5 to 4.7 ns at the slow one (run r12), while the root gates see 0.9 to 2.2 ns at the slow corner on placement parasitics (the root-buffer trial in run r21's record). A root gate's enable therefore has about 3 ns less than a period, and its drivers must stay close to the gate's inputs in logic depth. The free-running registers get the same latency through a chain of delay buffers at the root of their tree (31 in run r16). ``make clock-report`` prints each group's latency, skew and worst clock slew at the typical corner.
 
 A register, clock gate or SRAM that the tree builder hangs directly on a branch net more than 150 um from the net's driver gets a buffer beside it, shared by up to 8 such sinks within a 60 um box. Without it, such sinks saw up to 362 ps of clock slew at the typical corner (run r20), against a limit of 150 ps.
 
