@@ -66,7 +66,7 @@ Open (each has its row in signoff/pending):
 
 ## Release 1.0
 
-Release 1.0 is the routed database of run r21, built by the flow of commit ed33c83. Later commits change documents, the testbench (the `early_late` run), the view scripts and make targets, but no file that a layout stage reads. `signoff run signoff/hopeite_acq.toml --release` on it, at commit 3428263, reports `SIGNOFF FAIL`: 25 checks pass, among them LVS, the main DRC deck, routing, IR drop, crossings, equivalence, bench and mutants, and antenna, slack, clocks and electrical fail with the figures above, as does the sign-off's record item, which had no row in `runs/signoff.csv` yet (run record r21). The views for the chip owner are built by `make views` into `build/hopeite_acq/views` and read back by `make check-views`, and the integration notes give their corners and the power figures.
+Release 1.0 is the routed database of run r21, built by the flow of commit ed33c83. Later commits change documents, the testbench (the `early_late` run), the view scripts and make targets, but no file that a layout stage reads. `signoff run signoff/hopeite_acq.toml --release` on it, at commit 3428263, reports `SIGNOFF FAIL`: 25 checks pass, among them LVS, the main DRC deck, routing, IR drop, crossings, equivalence, bench and mutants, and antenna, slack, clocks and electrical fail with the figures above, as does the sign-off's record item, which had no row in `runs/signoff.csv` yet. The whole run with `--record` that followed ended `SIGNOFF OPEN`, with the same 25 passes and every miss under its row in signoff/pending, and wrote `runs/signoff.csv` (run record r21). The views for the chip owner are built by `make views` into `build/hopeite_acq/views` and read back by `make check-views`, and the integration notes give their corners and the power figures.
 
 ## Building and testing
 
