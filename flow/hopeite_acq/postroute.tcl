@@ -30,9 +30,18 @@ proc postroute_summary {label} {
 }
 
 # Routed state
+#
+# The placement estimate goes in first, so that the nets which the repair
+# creates or changes get a Steiner estimate in place of the extracted
+# wires they no longer have. Without it the new nets counted pin loads
+# only, and fanout repair hung 488 fF on a 1 x buffer of the engine reset
+# (run r21, recovery -3.487 ns).
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 postroute_extract unrepaired
 postroute_summary "Routed"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+  > $reports/5_2_route_unrepaired.rpt
 
 # Cells and connections before the repair
 set before [dict create]
@@ -47,6 +56,10 @@ foreach net [$block getNets] {
 }
 
 # Repairs, electrical first
+#
+# 1 x buffers stay out, because a wire that the estimate misses leaves
+# such a buffer far over its slew limit
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
@@ -83,8 +96,10 @@ utl::info FLW 961 "Nets routed again after the repair: $dirty"
 global_route -end_incremental -allow_congestion
 detailed_route {*}$::all_args
 
-# Antennas of the rerouted nets
-if { [repair_antennas] } {
+# Antennas of the rerouted nets, in rounds as after the main pass. One
+# round left three nets on the BIST buses (run r21).
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
   detailed_route {*}$::all_args
 }
 

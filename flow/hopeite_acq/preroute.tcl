@@ -26,18 +26,18 @@ if { [info commands ::hopeite_global_route] eq "" } {
 
 # Wire parasitics for global-route repair
 #
-# Run r17's extraction against its own global routes, per layer and over
-# 10,900 nets that stay on one layer, gave 0.44 ohm/um on every signal
-# layer and 20 ohm a via (the platform's estimate: 0.6 to 2.5 ohm/um and
-# 2 ohm), and 0.18 fF/um on Metal5 against an estimate of 0.086. Long nets
-# run on Metal5, so repair sized their drivers for half their load: the
-# engine reset's first buffers drove 299 and 423 fF from 2 x and 1 x
-# cells. Capacitance is set per global-route micron, which already counts
-# the detours that detailed routing adds.
-set_layer_rc -layer Metal2 -resistance 4.4E-04 -capacitance 1.15E-04
-set_layer_rc -layer Metal3 -resistance 4.4E-04 -capacitance 1.60E-04
-set_layer_rc -layer Metal4 -resistance 4.4E-04 -capacitance 1.53E-04
-set_layer_rc -layer Metal5 -resistance 4.4E-04 -capacitance 1.80E-04
+# Run r17's extraction against its own routes, per layer and over nets of
+# at least 20 um with 90% of their length on one layer, gave 0.44 ohm/um
+# on every signal layer and 20 ohm a via (the platform's estimate: 0.6 to
+# 2.5 ohm/um and 2 ohm), and 0.187 fF/um on Metal5 against an estimate of
+# 0.086. Long nets run on Metal5, so repair sized their drivers for half
+# their load. Capacitance per routed micron predicted the extracted slack
+# of the 20 worst paths to within 0.30 ns, against 0.67 ns for the same
+# figure per global-route micron (run r17), so that is what is set here.
+set_layer_rc -layer Metal2 -resistance 4.42E-04 -capacitance 1.38E-04
+set_layer_rc -layer Metal3 -resistance 4.45E-04 -capacitance 1.83E-04
+set_layer_rc -layer Metal4 -resistance 4.37E-04 -capacitance 1.63E-04
+set_layer_rc -layer Metal5 -resistance 4.42E-04 -capacitance 1.87E-04
 foreach via {Via1 Via2 Via3 Via4} {
   set_layer_rc -via $via -resistance 2.0E-02
 }
@@ -47,3 +47,8 @@ foreach via {Via1 Via2 Via3 Via4} {
 # extracted value between the 10th and 90th percentile in run r17)
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
+# Setup repair keeps 0.1 ns in hand for the routed wires. In run r21 the
+# worst path inside u_gcor was repaired to -0.237 ns on global routes and
+# read -0.914 ns at sign-off.
+set ::env(SETUP_SLACK_MARGIN) 0.1
