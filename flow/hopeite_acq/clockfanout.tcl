@@ -70,6 +70,56 @@ proc clockfanout::run {} {
   global_connect
 }
 
+# One buffer for each group of up to 8 sinks within a 60 um box, placed
+# at the group's centre
+proc clockfanout::buffer_sinks {net far label} {
+  variable limit
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [[ord::get_db] findMaster $clockfanout::master]
+  set box [expr {60 * $dbu}]
+  set far [lsort -integer -index 0 $far]
+  set groups {}
+  foreach item $far {
+    lassign $item x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      lassign [lindex $group 0] gx gy
+      if { [llength $group] < $limit && abs($x - $gx) <= $box && abs($y - $gy) <= $box } {
+        lset groups $index [concat $group [list $item]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $item]
+    }
+  }
+  set count 0
+  foreach group $groups {
+    set name [string map {\\ "" / _} [$net getName]]_${label}$count
+    set inst [odb::dbInst_create $block $buffer clk${label}_$name]
+    set out [odb::dbNet_create $block clk${label}_net_$name]
+    $out setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach item $group {
+      lassign $item x y iterm
+      $iterm disconnect
+      $iterm connect $out
+      incr sx $x
+      incr sy $y
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
 # Registers, clock gates and SRAMs that the tree builder hung directly on
 # a long branch net, away from its driver, saw up to 362 ps of clock slew
 # at typical (run r17: u_ring/count[11] on a level-3 net 1,100 um wide).
@@ -77,13 +127,9 @@ proc clockfanout::run {} {
 # a 60 um box. The sink then sits one stage later, which also brings it
 # nearer its siblings behind the leaf buffers.
 proc clockfanout::far_sinks {} {
-  variable limit
-  variable master
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set buffer [[ord::get_db] findMaster $master]
   set reach [expr {150 * $dbu}]
-  set box [expr {60 * $dbu}]
   set nets 0
   set added 0
   foreach net [$block getNets] {
@@ -109,52 +155,45 @@ proc clockfanout::far_sinks {} {
         lappend far [list $x $y $iterm]
       }
     }
-    if { [llength $far] == 0 } {
-      continue
-    }
-    incr nets
-    set far [lsort -integer -index 0 $far]
-    set groups {}
-    foreach item $far {
-      lassign $item x y
-      set placed 0
-      for {set index 0} {$index < [llength $groups]} {incr index} {
-        set group [lindex $groups $index]
-        lassign [lindex $group 0] gx gy
-        if { [llength $group] < $limit && abs($x - $gx) <= $box && abs($y - $gy) <= $box } {
-          lset groups $index [concat $group [list $item]]
-          set placed 1
-          break
-        }
-      }
-      if { !$placed } {
-        lappend groups [list $item]
-      }
-    }
-    set count 0
-    foreach group $groups {
-      set name [string map {\\ "" / _} [$net getName]]_far$count
-      set inst [odb::dbInst_create $block $buffer clkfar_$name]
-      set out [odb::dbNet_create $block clkfar_net_$name]
-      $out setSigType CLOCK
-      set sx 0
-      set sy 0
-      foreach item $group {
-        lassign $item x y iterm
-        $iterm disconnect
-        $iterm connect $out
-        incr sx $x
-        incr sy $y
-      }
-      [$inst findITerm A] connect $net
-      [$inst findITerm X] connect $out
-      $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-      $inst setPlacementStatus PLACED
-      incr count
-      incr added
+    if { [llength $far] > 0 } {
+      incr nets
+      incr added [clockfanout::buffer_sinks $net $far far]
     }
   }
   utl::info FLW 952 "Clock sinks far from their driver: $nets nets, buffers added: $added"
+  global_connect
+}
+
+# Sinks that still see a slow clock edge once the tree is timed. The
+# tree builder also hangs registers on trunk nets near their driver
+# (u_ring/sel_hot[2] on a level-3 net of the ring read 255 ps at the slow
+# corner here, and 310 ps at typical once routed in run r21). Every
+# register or SRAM clock pin over 120 ps at the slow corner on the
+# placement estimate gets a buffer beside it, as above. Needs a timed
+# design with parasitics.
+proc clockfanout::slow_sinks {} {
+  set candidates [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if { ![get_property $pin is_clock] || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    if { [regexp {^sg13g2_(buf|inv|slgcp|dly)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    set slew [get_property $pin slew_max_rise]
+    if { $slew eq "" || $slew <= 0.120 } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend candidates [[$iterm getNet] getName] [list $x $y $iterm]
+  }
+  set block [ord::get_db_block]
+  set added 0
+  dict for {name sinks} $candidates {
+    incr added [clockfanout::buffer_sinks [$block findNet $name] $sinks slow]
+  }
+  utl::info FLW 953 "Clock sinks over 120 ps at the slow corner: [dict size $candidates] nets, buffers added: $added"
   global_connect
 }
 
