@@ -2,7 +2,10 @@
 # Liberty's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Branch buffers every 300 um, as the clock wire estimate now allows
+# (rootgates.tcl). At 100 um the deepest register stood 40 buffers
+# below the clock pin.
+export CTS_BUF_DISTANCE = 300
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 # The gated groups are balanced by the tree builder's insertion delay.
 # CTS_ARGS replaces the settings above, so they are repeated.

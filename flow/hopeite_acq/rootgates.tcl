@@ -63,6 +63,55 @@ foreach buffer $root_buffers {
 }
 global_connect
 
+# Buffers after the inner clock gates
+#
+# The clock gates inside the units are the same 1 x cell, placed by their
+# enable logic, and the tree builder starts each gated tree at the
+# centre of its registers. A gate of u_trk drove 188 fF to that root with
+# 1.16 ns of slew, which set the latest branch of the whole tree at 4.5 ns
+# and with it the balancer's target. Every gate whose registers' centre
+# lies more than 50 um away therefore drives a strong buffer beside it.
+set gate_buffers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clk/u_gate_* [$inst getName]] } {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set sx 0
+  set sy 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] ok x y
+      incr sx $x
+      incr sy $y
+      incr loads
+    }
+  }
+  if { $loads == 0 } {
+    continue
+  }
+  lassign [$output getAvgXY] ok gx gy
+  set distance [expr {(abs($sx / $loads - $gx) + abs($sy / $loads - $gy)) / double($dbu)}]
+  if { $distance <= 50 } {
+    continue
+  }
+  lassign [$inst getLocation] lx ly
+  set name [string map {/ _ \\ ""} [$inst getName]]
+  set sta_net [get_nets -of_objects [get_pins [$inst getName]/GCLK]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net \
+    -location [list [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]] \
+    -buffer_name clkgate_$name -net_name clkgate_net_$name]
+  lappend gate_buffers $buffer
+}
+detailed_placement
+utl::info FLW 934 "Inner clock gates given a buffer: [llength $gate_buffers]"
+global_connect
+
 # Channel cells go to the resizer
 #
 # The capture registers, their select gates and the channel bus buffers
@@ -79,3 +128,11 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 933 "Channel cells released to the resizer: $released"
+
+# Clock wires for the tree builder
+#
+# The platform's clock estimate of 2.49 ohm/um is over five times the
+# 0.44 ohm/um that extraction gives on every routing layer (run r17), so
+# the tree builder saw long branches as slow and put a buffer every
+# 100 um. The value here allows for the vias of a branch as well.
+set_wire_rc -clock -resistance 0.6E-03 -capacitance 0.17E-03
