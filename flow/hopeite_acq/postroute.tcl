@@ -30,14 +30,7 @@ proc postroute_summary {label} {
 }
 
 # Routed state
-#
-# The placement estimate goes in first, so that the nets which the repair
-# creates or changes get a Steiner estimate in place of the extracted
-# wires they no longer have. Without it the new nets counted pin loads
-# only, and fanout repair hung 488 fF on a 1 x buffer of the engine reset
-# (run r21, recovery -3.487 ns).
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 postroute_extract unrepaired
 postroute_summary "Routed"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
@@ -60,6 +53,15 @@ foreach net [$block getNets] {
 # 1 x buffers stay out, because a wire that the estimate misses leaves
 # such a buffer far over its slew limit
 set_dont_use [get_lib_cells */sg13g2_buf_1]
+
+# Nets that the repair creates or changes get a Steiner estimate in place
+# of the extracted wires they no longer have. Without it the new nets
+# counted pin loads only, and fanout repair hung 488 fF on a 1 x buffer
+# of the engine reset (run r21, recovery -3.487 ns). The source goes back
+# to the routed wires before the incremental router ends, which otherwise
+# calls the delay calculator on the edited nets' old parasitics and
+# crashed the stage (signal 11).
+est::set_parasitics_src placement
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
@@ -93,6 +95,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 961 "Nets routed again after the repair: $dirty"
 
+est::set_parasitics_src detailed_routing
 global_route -end_incremental -allow_congestion
 detailed_route {*}$::all_args
 
