@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence of surviving mutants against the RTL, module by module, with Yosys."""
+"""Sequential equivalence of surviving mutants against the RTL, with Yosys and ABC."""
 
 import argparse
 import json
@@ -8,21 +8,61 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
+FORMAL = ROOT / "tests" / "formal"
 
-# Each mutant is one text change in a copy of one RTL file. ignore lists the
-# internal signals that may differ without being seen (never a port).
+# Scope of a check: the top it is made at, its clocks (tied high, because
+# every flop then loads only when its own gated clock net is high), its
+# resets (asserted in the first cycle only), pins tied for functional mode,
+# and modules cut out of it.
+SCOPES = {
+    "acq_gcor": {
+        "clocks": ["clk"],
+        "resets": ["rst_n"],
+        "ties": {},
+        "cut": [],
+    },
+    "hopeite_acq": {
+        "clocks": ["acq_clk", "pclk"],
+        "resets": ["acq_rst_n", "presetn"],
+        "ties": {"scan_en": 0, "scan_mode": 0},
+        "cut": ["acq_apb_regs"],
+    },
+}
+
+# Each mutant is one text change in a copy of one RTL file.
 MUTANTS = {
+    "draw25": {
+        "scope": "hopeite_acq",
+        "free": ["u_win.win_offset"],
+        # the offset is loaded by the start that begins every search
+        "lemmas": [
+            "gold.u_win.win_offset == gate.u_win.win_offset"
+            " || (!gold.u_seq.search_busy && !gold.u_seq.in_offset && !gold.u_seq.win_enable)",
+        ],
+        "engine": "kind2",
+        "file": "acq_win.sv",
+        "old": "      win_ready <= 1'b0;\n      win_offset <= '0;\n    end else if (cmd_search_start) begin\n",
+        "new": "      win_ready <= 1'b0;\n    end else if (cmd_search_start) begin\n",
+    },
     "draw27": {
-        "top": "acq_gcor",
+        "scope": "acq_gcor",
+        "free": ["metric_q", "better"],
+        "engine": "kind20",
         "file": "acq_gcor.sv",
         "old": "    end else if (start_q) begin\n      metric_q <= energy;\n",
         "new": "    end else if (!start_q) begin\n      metric_q <= energy;\n",
-        "ignore": ["metric_q", "better", "peak_metric", "peak_phase", "peak_pos"],
     },
     "draw32": {
-        "top": "acq_gcor",
+        "scope": "hopeite_acq",
+        "free": ["u_gcor.gcor_addr"],
+        # the ring and the tap tags take the address only with a request
+        "lemmas": [
+            "gold.u_gcor.gcor_addr == gate.u_gcor.gcor_addr || !gold.u_gcor.gcor_req",
+        ],
+        "engine": "kind2",
         "file": "acq_gcor.sv",
         "old": "            req_tap <= 2'd2;\n          end\n        end\n",
         "new": "            req_tap <= 2'd2;\n          end\n        end\n"
@@ -35,52 +75,123 @@ MUTANTS = {
                "            gcor_addr <= tap_addr[2][12:2];\n"
                "          end\n"
                "        end\n",
-        "ignore": [],
-    },
-    "draw109": {
-        "top": "acq_gcor",
-        "file": "acq_gcor.sv",
-        "old": "      if (gcor_gnt) begin\n        tap_tag[req_tap] <= gcor_addr;\n",
-        "new": "      tap_tag[req_tap] <= gcor_addr;\n      if (gcor_gnt) begin\n",
-        "ignore": ["tap_tag", "tap_ok"],
-    },
-    "draw25": {
-        "top": "acq_win",
-        "file": "acq_win.sv",
-        "old": "      win_ready <= 1'b0;\n      win_offset <= '0;\n    end else if (cmd_search_start) begin\n",
-        "new": "      win_ready <= 1'b0;\n    end else if (cmd_search_start) begin\n",
-        "ignore": [],
     },
     "draw103": {
-        "top": "acq_trk",
+        "scope": "hopeite_acq",
+        "free": ["u_trk.r1_valid"],
         "file": "acq_trk.sv",
         "old": "      r1_valid <= 1'b0;\n      r1_symbol <= 1'b0;\n",
         "new": "      r1_symbol <= 1'b0;\n",
-        "ignore": ["r1_valid"],
+    },
+    "draw109": {
+        "scope": "hopeite_acq",
+        "free": ["u_gcor.tap_tag[0]", "u_gcor.tap_tag[1]", "u_gcor.tap_tag[2]"],
+        # A tag can differ only while its request waits, or while its tap is
+        # neither held nor pending.
+        "lemmas": [
+            f"gold.{{u_gcor.tap_tag[{tap}]}} == gate.{{u_gcor.tap_tag[{tap}]}}"
+            f" || (gold.u_gcor.gcor_req && gold.u_gcor.req_tap == 2'd{tap})"
+            f" || (!gold.u_gcor.tap_have[{tap}] && !gold.u_gcor.tap_pend[{tap}])"
+            for tap in range(3)
+        ] + [
+            # reads in flight, as the ring's tag pipeline and the pending taps count them
+            "gold.u_gcor.req_tap != 2'd3",
+            # the gates close only with no read of the correlator's requested or in flight
+            "gold.u_clk.gate_open || (!gold.u_gcor.gcor_req && gold.u_gcor.inflight == 2'd0)",
+            "!gold.u_gcor.gcor_req || gold.u_gcor.state == 3'd1",
+            # without a request, the last granted tap holds the address
+            "gold.u_gcor.gcor_req"
+            " || (gold.u_gcor.req_tap == 2'd0 ? gold.{u_gcor.tap_tag[0]}"
+            " : gold.u_gcor.req_tap == 2'd1 ? gold.{u_gcor.tap_tag[1]} : gold.{u_gcor.tap_tag[2]}) == gold.u_gcor.gcor_addr"
+            " || (!gold.u_gcor.tap_have[gold.u_gcor.req_tap] && !gold.u_gcor.tap_pend[gold.u_gcor.req_tap])",
+            "!(gold.u_gcor.gcor_req && gold.u_gcor.tap_pend[gold.u_gcor.req_tap])",
+            "gold.u_gcor.inflight == gold.u_ring.tag_p1[0] + gold.u_ring.tag_p2[0] + gold.u_ring.tag_p3[0]",
+            "gold.u_gcor.flushing"
+            " ? !gold.u_gcor.gcor_req && gold.u_gcor.tap_have == 3'd0 && gold.u_gcor.tap_pend == 3'd0"
+            " : gold.u_gcor.tap_pend[0] + gold.u_gcor.tap_pend[1] + gold.u_gcor.tap_pend[2] == gold.u_gcor.inflight",
+        ],
+        "engine": "kind2",
+        "file": "acq_gcor.sv",
+        "old": "      if (gcor_gnt) begin\n        tap_tag[req_tap] <= gcor_addr;\n",
+        "new": "      tap_tag[req_tap] <= gcor_addr;\n      if (gcor_gnt) begin\n",
     },
     "draw111": {
-        "top": "acq_lane",
-        "params": ["LANE=3"],
+        "scope": "hopeite_acq",
+        "free": ["u_lane3.rotate_valid", "u_lane3.add_valid", "u_lane3.add_sum_i", "u_lane3.add_carry_i",
+                 "u_lane3.add_sum_q", "u_lane3.add_carry_q", "u_hyp.lane_rd_data[127:96]"],
+        # A stale rotate_valid can only meet lane 3 as the reset left it, and
+        # makes one write to entry 0, which lane 3 does not own. That write
+        # reaches only lane 3's read register, before any add can use it.
+        "lemmas": [
+            "gold.u_lane3.rotate_valid == gate.u_lane3.rotate_valid"
+            " || (!gold.u_lane3.correlate_valid && !gold.u_lane3.rotate_valid && !gold.u_lane3.add_valid"
+            " && !gate.u_lane3.add_valid && gold.u_lane3.rotate_entry == 4'd0 && !gold.u_lane3.rotate_load"
+            " && gold.u_lane3.add_entry == 4'd0 && !gold.u_lane3.add_load"
+            " && gold.u_lane3.add_sum_i == gate.u_lane3.add_sum_i && gold.u_lane3.add_carry_i == gate.u_lane3.add_carry_i"
+            " && gold.u_lane3.add_sum_q == gate.u_lane3.add_sum_q && gold.u_lane3.add_carry_q == gate.u_lane3.add_carry_q"
+            " && gold.{u_hyp.lane_rd_data[127:96]} == gate.{u_hyp.lane_rd_data[127:96]})",
+            "(gold.u_lane3.add_valid == gate.u_lane3.add_valid"
+            " && gold.u_lane3.add_sum_i == gate.u_lane3.add_sum_i && gold.u_lane3.add_carry_i == gate.u_lane3.add_carry_i"
+            " && gold.u_lane3.add_sum_q == gate.u_lane3.add_sum_q && gold.u_lane3.add_carry_q == gate.u_lane3.add_carry_q)"
+            " || (!gold.u_lane3.add_valid && gold.u_lane3.add_entry == 4'd0 && !gold.u_lane3.add_load)",
+            "gold.{u_hyp.lane_rd_data[127:96]} == gate.{u_hyp.lane_rd_data[127:96]}"
+            " || (!gold.u_lane3.add_valid && !gate.u_lane3.add_valid)",
+            # the scheduler's result stages run beside lane 3's pipeline
+            "!gold.u_seq.stage_result[0] || gold.u_seq.issue_search",
+            "!gold.u_seq.stage_result[1] || gold.u_lane3.correlate_valid",
+            "!gold.u_seq.stage_result[2] || gold.u_lane3.rotate_valid",
+            "!gold.u_seq.stage_result[3] || gold.u_lane3.add_valid",
+        ],
+        "engine": "kind2",
         "file": "acq_lane.sv",
         "old": "      rotate_valid <= 1'b0;\n      rotate_load <= 1'b0;\n",
-        "new": "      rotate_load <= 1'b0;\n",
-        "ignore": ["rotate_valid"],
-    },
-    # self-test: a change that a port shows, which the check must refuse
-    "selftest_reset": {
-        "top": "acq_gcor",
-        "file": "acq_gcor.sv",
-        "old": "      gcor_blocks <= '0;\n      gcor_valid_now <= 1'b0;\n      gcor_published <= 1'b0;\n      irq_gcor_block <= 1'b0;\n    end else begin\n",
-        "new": "      gcor_valid_now <= 1'b0;\n      gcor_published <= 1'b0;\n      irq_gcor_block <= 1'b0;\n    end else begin\n",
-        "ignore": [],
-        "observable": True,
+        # lane 3 alone, as in the draw
+        "new": "      if (LANE != 3) begin\n        rotate_valid <= 1'b0;\n      end\n      rotate_load <= 1'b0;\n",
     },
 }
 
-# proven at the module's ports by this script
-PROVEN = ["draw27"]
-SELFTESTS = ["selftest_reset"]
-STEPS = 20
+# self-tests: changes that a port shows, which the check must refuse
+SELFTESTS = {
+    "selftest_gcor_reset": {
+        "scope": "acq_gcor",
+        "free": ["gcor_blocks"],
+        "file": "acq_gcor.sv",
+        "old": "      gcor_blocks <= '0;\n      gcor_valid_now <= 1'b0;\n      gcor_published <= 1'b0;\n      irq_gcor_block <= 1'b0;\n    end else begin\n",
+        "new": "      gcor_valid_now <= 1'b0;\n      gcor_published <= 1'b0;\n      irq_gcor_block <= 1'b0;\n    end else begin\n",
+        "engine": "kind20",
+    },
+    # seen at gcor_idle only in the cycle after a sum, eight or more cycles after a sample
+    "selftest_gcor_idle": {
+        "scope": "acq_gcor",
+        "file": "acq_gcor.sv",
+        "old": "(inflight == 2'd0) & ~start_q & ~cordic_busy;",
+        "new": "(inflight == 2'd0) & ~cordic_busy;",
+        "engine": "kind20",
+    },
+    # seen only through a read of SEARCH_DONE
+    "selftest_top_reset": {
+        "scope": "hopeite_acq",
+        "free": ["u_seq.search_done_count"],
+        "file": "acq_seq.sv",
+        "old": "      irq_search_done <= 1'b0;\n      search_done_count <= '0;\n",
+        "new": "      irq_search_done <= 1'b0;\n",
+        "engine": "kind2",
+    },
+    # the draw 25 invariant, with the window enable left out
+    "selftest_top_lemma": {
+        "scope": "hopeite_acq",
+        "free": ["u_win.win_offset"],
+        "file": "acq_win.sv",
+        "old": "      win_ready <= 1'b0;\n      win_offset <= '0;\n    end else if (cmd_search_start) begin\n",
+        "new": "      win_ready <= 1'b0;\n    end else if (cmd_search_start) begin\n",
+        "lemmas": [
+            "gold.u_win.win_offset == gate.u_win.win_offset || (!gold.u_seq.search_busy && !gold.u_seq.in_offset)",
+        ],
+        "engine": "kind2",
+    },
+}
+
+FLOPS = ["$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce"]
 
 
 def rtl_files():
@@ -88,9 +199,8 @@ def rtl_files():
     return [ROOT / name for name in design["files"]]
 
 
-def mutate(name, out):
+def mutate(mutant, out):
     """Copies the RTL into out/rtl and applies the mutant's change to its file."""
-    mutant = MUTANTS[name]
     rtl = out / "rtl"
     if rtl.exists():
         shutil.rmtree(rtl)
@@ -99,110 +209,378 @@ def mutate(name, out):
         shutil.copy(path, rtl / path.name)
     target = rtl / mutant["file"]
     text = target.read_text()
-    if text.count(mutant["old"]) != 1:
-        raise RuntimeError(f"{name}: the text to change occurs {text.count(mutant['old'])} times in {mutant['file']}")
+    found = text.count(mutant["old"])
+    if found != 1:
+        raise RuntimeError(f"the text to change occurs {found} times in {mutant['file']}")
     target.write_text(text.replace(mutant["old"], mutant["new"]))
     return rtl
 
 
-def read_top(files, top, params):
-    overrides = " ".join(f"-G {p}" for p in params)
-    return "\n".join([
-        f"read_slang --top {top} {overrides} -j 1 --single-unit --ignore-timing --ignore-assertions {' '.join(files)}",
-        "proc", "memory", "flatten", f"hierarchy -top {top}", "async2sync", "opt_clean",
-    ])
+def yosys(script, log, timeout=None):
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", str(log), str(script)], stdout=subprocess.DEVNULL,
+                                stderr=subprocess.DEVNULL, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise RuntimeError(f"yosys timed out, see {log}")
+    if result.returncode != 0:
+        raise RuntimeError(f"yosys failed, see {log}")
 
 
-def scripts(name, rtl, out):
-    """Writes the base case (from reset, with the mutated copy's flops free) and the induction."""
-    mutant = MUTANTS[name]
-    top = mutant["top"]
-    params = mutant.get("params", [])
-    gold = [str(path) for path in rtl_files()]
-    gate = [str(rtl / path.name) for path in rtl_files()]
-    ignore = out / "ignore.txt"
-    ignore.write_text("".join(f"{signal}\n" for signal in mutant["ignore"]))
-    pair = "\n".join([
-        read_top(gold, top, params), f"rename {top} gold", "design -stash gold",
-        read_top(gate, top, params), f"rename {top} gate", "design -copy-from gold -as gold gold",
-    ])
+def elaborate(rtl, scope, name, out):
+    """Reads one copy of the RTL at the scope's top and writes it as module name."""
+    setup = SCOPES[scope]
+    # The kit's clock gate is replaced by its function, and the SRAM macro is
+    # a black box whose pins are cut out below.
+    files = [str(rtl / path.name) for path in rtl_files() if path.name != "acq_clock_gate.sv"]
+    files.append(str(FORMAL / "acq_clock_gate.sv"))
+    blackboxes = " ".join(f"--blackboxed-module {module}" for module in setup["cut"])
+    script = out / f"{name}.ys"
+    script.write_text("\n".join([
+        f"read_verilog -lib {FORMAL / 'sram_macro.v'}",
+        f"read_slang --top {scope} {blackboxes} -j 1 --single-unit --ignore-timing --ignore-assertions {' '.join(files)}",
+        f"hierarchy -top {scope}",
+        "proc",
+        "memory",
+        "opt_clean",
+        f"rename {scope} {name}",
+        f"write_rtlil {out / (name + '_raw.il')}",
+    ]) + "\n")
+    yosys(script, out / f"{name}_elab.log")
 
-    # Base case: reset in the first step, every flop otherwise free, so the
-    # flop that lost its reset keeps an arbitrary value.
-    base = out / "base.ys"
-    base.write_text("\n".join([
-        pair,
-        f"equiv_make -make_assert -blacklist {ignore} gold gate base",
-        "hierarchy -top base",
+
+def prepare(source, target, role, free, observe):
+    """Rewrites the flops of one copy for the check and returns their names and widths.
+
+    Every flop loads only while its clock net is high (D becomes CLK ? D : Q),
+    so with the root clocks tied high a flop behind a root gate loads exactly
+    in the cycles in which the gate passes an edge. Every flop's value is
+    brought out as a port (flop$NAME). In the gate copy, each flop that is not
+    free is read through an input (speculate$NAME) that the top drives from
+    the same flop of the gold copy, while its own value is still compared.
+    """
+    lines = source.read_text().split("\n")
+    result = []
+    added = []
+    flops = {}
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        match = re.match(r"^  cell (\S+) (\S+)$", line)
+        if line.startswith("module "):
+            head = len(result) + 1
+        if line == "end" and added:
+            wires = [text for text in added if text.startswith(("  wire ", "  attribute "))]
+            result[head:head] = wires
+            result.extend(text for text in added if not text.startswith(("  wire ", "  attribute ")))
+            added = []
+        if not match or match.group(1) not in FLOPS:
+            if match and ("ff" in match.group(1) or "latch" in match.group(1)):
+                raise RuntimeError(f"unexpected storage cell {match.group(1)}")
+            result.append(line)
+            index += 1
+            continue
+        block = []
+        while lines[index] != "  end":
+            block.append(lines[index])
+            index += 1
+        block.append(lines[index])
+        index += 1
+        parameters = dict(re.findall(r"^    parameter \\(\S+) (.*)$", "\n".join(block), re.M))
+        connections = dict(re.findall(r"^    connect \\(\S+) (.*)$", "\n".join(block), re.M))
+        if parameters.get("CLK_POLARITY", "1") != "1":
+            raise RuntimeError(f"flop on a falling edge: {line}")
+        name = match.group(2)
+        if not name.startswith("$driver$"):
+            raise RuntimeError(f"flop without a variable name: {name}")
+        name = name[len("$driver$"):]
+        width = int(parameters["WIDTH"])
+        flops[name] = width
+        count = len(flops)
+        own = f"\\flop${name}"
+
+        # A flop with a reset starts at 0 in both copies, which the reset in
+        # the first cycle overrides, so that the copies start out equal. A
+        # flop without one keeps a free initial value.
+        if match.group(1) in ("$adff", "$adffe", "$aldff", "$aldffe"):
+            added.append(f"  attribute \\init {width}'{'0' * width}")
+        added.append(f"  wire width {width} output {100000 + count} {own}")
+        if role == "gate" and name not in free:
+            added.append(f"  wire width {width} input {200000 + count} \\speculate${name}")
+            added.append(f"  connect {connections['Q']} \\speculate${name}")
+        else:
+            added.append(f"  connect {connections['Q']} {own}")
+        added += [
+            f"  wire width {width} $hold${count}",
+            f"  cell $mux $holdmux${count}",
+            f"    parameter \\WIDTH {width}",
+            f"    connect \\A {connections['Q']}",
+            f"    connect \\B {connections['D']}",
+            f"    connect \\S {connections['CLK']}",
+            f"    connect \\Y $hold${count}",
+            "  end",
+        ]
+        for text in block:
+            if text.startswith("    connect \\D "):
+                text = f"    connect \\D $hold${count}"
+            elif text.startswith("    connect \\Q "):
+                text = f"    connect \\Q {own}"
+            result.append(text)
+    # internal nets that the invariants name
+    ports = [f"  wire width {width} output {300000 + count} \\observe${name}" for count, (name, width) in enumerate(observe)]
+    connects = [f"  connect \\observe${name} \\{name}" for name, width in observe]
+    head = result.index(f"module \\{role}")
+    result[head + 1:head + 1] = ports
+    end = result.index("end", head)
+    result[end:end] = connects
+    text = "\n".join(result)
+    if role == "gate":
+        modules = re.findall(r"(?:^attribute [^\n]*\n)*^module .*?^end\n", text, flags=re.M | re.S)
+        for module in modules:
+            if "attribute \\blackbox 1\n" in module:
+                text = text.replace(module, "")
+    target.write_text(text)
+    return flops
+
+
+def ports(path, module):
+    """Ports of one module of an RTLIL file as (direction, width, name)."""
+    found = []
+    text = path.read_text()
+    text = text[text.index(f"module \\{module}\n"):]
+    text = text[:text.index("\nend\n")]
+    for match in re.finditer(r"^  wire (?:width (\d+) )?(input|output) \d+ \\(\S+)$", text, re.M):
+        found.append((match.group(2), int(match.group(1) or 1), match.group(3)))
+    return found
+
+
+def escape(name):
+    return f"\\{name} "
+
+
+def wrapper(scope, mutant, design, target):
+    """Top of the check: shared inputs, root clocks high, functional pins tied,
+    resets in the first cycle, and one output that rises on any difference."""
+    setup = SCOPES[scope]
+    gold = ports(design, "gold")
+    gate = {name: (direction, width) for direction, width, name in ports(design, "gate")}
+    declarations = []
+    wires = []
+    gold_connections = []
+    gate_connections = []
+    compares = []
+    for direction, width, name in gold:
+        if direction == "output":
+            wires.append(f"  wire [{width - 1}:0] {escape('gold.' + name)};")
+            wires.append(f"  wire [{width - 1}:0] {escape('gate.' + name)};")
+            gold_connections.append(f"    .{escape(name)}({escape('gold.' + name)})")
+            gate_connections.append(f"    .{escape(name)}({escape('gate.' + name)})")
+            flop = name[len("flop$"):] if name.startswith("flop$") else None
+            if name.startswith("observe$"):
+                continue
+            if flop is None or flop not in mutant.get("free", []):
+                compares.append(f"({escape('gold.' + name)} != {escape('gate.' + name)})")
+            continue
+        if name in setup["clocks"]:
+            value = "1'b1"
+        elif name in setup["ties"]:
+            value = f"{width}'d{setup['ties'][name]}"
+        elif name in setup["resets"]:
+            declarations.append(f"  input wire {escape(name)}")
+            value = f"({escape(name)} & started)"
+        else:
+            declarations.append(f"  input wire [{width - 1}:0] {escape(name)}")
+            value = escape(name)
+        gold_connections.append(f"    .{escape(name)}({value})")
+        gate_connections.append(f"    .{escape(name)}({value})")
+    for name, (direction, width) in gate.items():
+        if name.startswith("speculate$"):
+            gate_connections.append(f"    .{escape(name)}({escape('gold.flop$' + name[len('speculate$'):])})")
+    declarations.append("  output wire differ")
+
+    # invariants that explain a free flop, in terms of both copies' flops
+    observed = [name for name, width in mutant.get("observe", [])]
+    lemmas = []
+    for lemma in mutant.get("lemmas", []):
+        text = re.sub(r"\b(gold|gate)\.(\{[^}]*\}|[A-Za-z_][\w.]*)", lambda found: escape(
+            f"{found.group(1)}.{'observe' if found.group(2) in observed else 'flop'}${found.group(2).strip('{}')}"),
+            lemma)
+        lemmas.append(f"!({text})")
+    lines = ["module formal_top ("]
+    lines.append(",\n".join(declarations))
+    lines += [");", "  reg started = 1'b0;", "  always @($global_clock) started <= 1'b1;"]
+    lines += wires
+    lines += ["  gold u_gold (", ",\n".join(gold_connections), "  );"]
+    lines += ["  gate u_gate (", ",\n".join(gate_connections), "  );"]
+    for number, lemma in enumerate(lemmas):
+        lines.append(f"  wire lemma_{number}_broken = {lemma};")
+    lines.append("  assign differ = " + "\n    | ".join(compares + [f"lemma_{number}_broken" for number in range(len(lemmas))]) + ";")
+    lines.append("  wire agree = !differ;")
+    lines.append("endmodule")
+    target.write_text("\n".join(lines) + "\n")
+
+
+def build(mutant, out):
+    """Writes the AIGER miter of the RTL against the mutant, with one output that rises on a difference."""
+    scope = mutant["scope"]
+    rtl = mutate(mutant, out)
+    elaborate(ROOT / "rtl", scope, "gold", out)
+    elaborate(rtl, scope, "gate", out)
+    free = set(mutant.get("free", []))
+    observe = mutant.get("observe", [])
+    flops = prepare(out / "gold_raw.il", out / "gold.il", "gold", free, observe)
+    gate_flops = prepare(out / "gate_raw.il", out / "gate.il", "gate", free, observe)
+    if set(flops) != set(gate_flops):
+        raise RuntimeError(f"the copies differ in their flops: {sorted(set(flops) ^ set(gate_flops))}")
+    unknown = free - set(flops)
+    if unknown:
+        raise RuntimeError(f"no such flop: {sorted(unknown)}")
+
+    # Cut modules become inputs shared by both copies, and their inputs are
+    # compared as outputs.
+    cut = " ".join(f"{copy}/t:{module}" for copy in ("gold", "gate") for module in SCOPES[scope]["cut"] + ["RM_*"])
+    script = out / "cut.ys"
+    script.write_text("\n".join([
+        f"read_rtlil {out / 'gold.il'}",
+        f"read_rtlil {out / 'gate.il'}",
+        f"expose -evert {cut}",
+        f"write_rtlil {out / 'cut.il'}",
+    ]) + "\n")
+    yosys(script, out / "cut.log")
+    wrapper(scope, mutant, out / "cut.il", out / "formal_top.v")
+
+    script = out / "aiger.ys"
+    script.write_text("\n".join([
+        f"read_rtlil {out / 'cut.il'}",
+        f"read_verilog -formal {out / 'formal_top.v'}",
+        "hierarchy -top formal_top",
+        "proc",
         "flatten",
-        f"sat -seq {STEPS + 1} -prove-asserts -set-at 1 rst_n 0 -show-inputs -show-outputs -verify",
+        "async2sync",
+        "formalff -clk2ff",
+        "opt_expr -mux_undef",
+        "opt_clean",
+        "check -assert",
+        "dffunmap",
+        "techmap",
+        "opt -fast -keepdc",
+        "dffunmap",
+        "simplemap",
+        "aigmap",
+        "setundef -zero",
+        "opt_clean",
+        "select -assert-none t:$_DLATCH*",
+        "stat",
+        f"write_aiger -zinit -map {out / 'miter.map'} {out / 'miter.aig'}",
     ]) + "\n")
+    yosys(script, out / "aiger.log")
 
-    # Induction: every matched signal equal for STEPS cycles keeps them equal
-    induct = out / "induct.ys"
-    induct.write_text("\n".join([
-        pair,
-        f"equiv_make -blacklist {ignore} gold gate equiv",
-        "hierarchy -top equiv",
-        f"equiv_simple -seq {STEPS}",
-        f"equiv_induct -seq {STEPS}",
-        "equiv_status -assert",
+    script = out / "smt.ys"
+    script.write_text("\n".join([
+        f"read_rtlil {out / 'cut.il'}",
+        f"read_verilog -formal {out / 'formal_top.v'}",
+        "hierarchy -top formal_top",
+        "proc",
+        "flatten",
+        "add -assert agree",
+        "async2sync",
+        "formalff -clk2ff",
+        "opt_expr -mux_undef",
+        "opt -fast -keepdc",
+        "dffunmap",
+        "setundef -zero",
+        "opt_clean",
+        f"write_smt2 {out / 'miter.smt2'}",
     ]) + "\n")
-    return base, induct
+    yosys(script, out / "smt.log")
+    return flops
 
 
-def yosys(script, log):
-    result = subprocess.run(["yosys", "-q", "-l", str(log), str(script)], stdout=subprocess.DEVNULL,
-                            stderr=subprocess.DEVNULL)
-    return result.returncode == 0
+def abc(out, engine, limit):
+    """Runs one ABC engine on the miter. Returns 'proven', 'observable' or 'unproven'."""
+    commands = {
+        "dprove": f"dprove -v -T {limit}",
+        "pdr": f"pdr -v -T {limit}",
+    }
+    script = f"read_aiger {out / 'miter.aig'}; print_stats; strash; {commands[engine]}; print_stats"
+    log = out / f"abc_{engine}.log"
+    with log.open("w") as stream:
+        try:
+            result = subprocess.run(["yosys-abc", "-c", script], stdout=stream, stderr=subprocess.STDOUT,
+                                    timeout=limit + 120, cwd=out)
+        except subprocess.TimeoutExpired:
+            result = None
+    text = log.read_text()
+    if result is None or result.returncode != 0:
+        return "unproven"
+    if re.search(r"Networks are equivalent|Property proved|property is proved", text, re.I):
+        return "proven"
+    if re.search(r"asserted in frame|Networks are NOT EQUIVALENT|Counter-example", text, re.I):
+        return "observable"
+    return "unproven"
 
 
-def check(name, out_root):
-    """Returns 'proven', 'observable' (base case fails) or 'unproven' (induction fails)."""
+def smtbmc(out, depth, limit):
+    """Base case from reset and induction over depth steps, with yices.
+    Returns 'proven', 'observable' or 'unproven'."""
+    verdicts = []
+    for case, options in (("base", []), ("induction", ["-i"])):
+        log = out / f"smtbmc_{case}.log"
+        with log.open("w") as stream:
+            try:
+                result = subprocess.run(["yosys-smtbmc", "-s", "yices", *options, "-t", str(depth),
+                                         str(out / "miter.smt2")], stdout=stream, stderr=subprocess.STDOUT,
+                                        timeout=limit)
+            except subprocess.TimeoutExpired:
+                result = None
+        text = log.read_text()
+        if result is None:
+            return "unproven"
+        if "Status: FAILED" in text:
+            return "observable" if case == "base" else "unproven"
+        if "Status: PASSED" not in text:
+            return "unproven"
+        verdicts.append(case)
+    return "proven"
+
+
+def check(name, mutant, out_root, engine, limit):
     out = out_root / name
     out.mkdir(parents=True, exist_ok=True)
-    rtl = mutate(name, out)
-    base, induct = scripts(name, rtl, out)
-    if not yosys(base, out / "base.log"):
-        text = (out / "base.log").read_text()
-        if "SAT proof finished - model found: FAIL!" not in text:
-            raise RuntimeError(f"{name}: base case did not run, see {out / 'base.log'}")
-        return "observable"
-    if not yosys(induct, out / "induct.log"):
-        text = (out / "induct.log").read_text()
-        if not re.search(r"unproven", text):
-            raise RuntimeError(f"{name}: induction did not run, see {out / 'induct.log'}")
-        return "unproven"
-    if "Equivalence successfully proven!" not in (out / "induct.log").read_text():
-        raise RuntimeError(f"{name}: no verdict in {out / 'induct.log'}")
-    return "proven"
+    start = time.monotonic()
+    build(mutant, out)
+    built = time.monotonic() - start
+    if engine.startswith("kind"):
+        verdict = smtbmc(out, int(engine[len("kind"):]), limit)
+    else:
+        verdict = abc(out, engine, limit)
+    return verdict, built, time.monotonic() - start - built
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="mutants to check (default: the proven ones)")
     parser.add_argument("--selftest", action="store_true", help="the check must refuse observable changes")
+    parser.add_argument("--engine", default=None, help="pdr, dprove or kindN (k-induction over N steps)")
+    parser.add_argument("--limit", type=int, default=1200, help="seconds for the engine")
     parser.add_argument("--out", default=str(ROOT / "build" / "mutant_equiv"))
     args = parser.parse_args()
     out_root = pathlib.Path(args.out)
-    names = args.names or (SELFTESTS if args.selftest else PROVEN)
+    table = SELFTESTS if args.selftest else MUTANTS
+    names = args.names or list(table)
     status = 0
     for name in names:
         try:
-            verdict = check(name, out_root)
+            engine = args.engine or table[name].get("engine", "pdr")
+            verdict, built, solved = check(name, table[name], out_root, engine, args.limit)
         except RuntimeError as error:
             print(f"mutant_equiv {name}: FAIL, {error}")
             status = 1
             continue
-        wanted = "observable" if MUTANTS[name].get("observable") else "proven"
-        if args.selftest and verdict == "proven":
-            print(f"mutant_equiv {name}: FAIL, proven equivalent although a port shows it")
+        wanted = "observable" if args.selftest else "proven"
+        outcome = "PASS" if verdict == wanted else "FAIL"
+        if verdict != wanted:
             status = 1
-        elif not args.selftest and verdict != wanted:
-            print(f"mutant_equiv {name}: FAIL, {verdict}")
-            status = 1
-        else:
-            print(f"mutant_equiv {name}: {verdict}")
+        print(f"mutant_equiv {name}: {outcome}, {verdict} ({engine}, build {built:.0f} s, engine {solved:.0f} s)")
     return status
 
 
