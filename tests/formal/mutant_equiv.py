@@ -144,7 +144,7 @@ MUTANTS = {
             "!gold.u_seq.stage_result[2] || gold.u_lane3.rotate_valid",
             "!gold.u_seq.stage_result[3] || gold.u_lane3.add_valid",
         ],
-        "engine": "kind2",
+        "engine": "pdr",
         "file": "acq_lane.sv",
         "old": "      rotate_valid <= 1'b0;\n      rotate_load <= 1'b0;\n",
         # lane 3 alone, as in the draw
@@ -194,7 +194,7 @@ SELFTESTS = {
 }
 
 # proven by this script (testbench notes, Equivalence checks)
-PROVEN = ["draw25", "draw27", "draw32", "draw109"]
+PROVEN = ["draw25", "draw27", "draw32", "draw103", "draw109", "draw111"]
 
 FLOPS = ["$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce"]
 
