@@ -60,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place cts route final signoff signoff-early clean \
+.PHONY: all synth floorplan place cts route eco final signoff signoff-early clean \
   check-floorplan check-floorplan-selftest FORCE
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
@@ -89,7 +89,11 @@ $(KEYS)/cts.key: $(KEYS)/place.key FORCE
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
 	@$(KEY) $@ $< $(BLOCK)/route.mk $(BLOCK)/route.tcl $(BLOCK)/preroute.tcl $(BLOCK)/postroute.tcl
 
-$(KEYS)/final.key: $(KEYS)/route.key FORCE
+$(KEYS)/eco.key: $(KEYS)/route.key FORCE
+	@$(KEY) $@ $< $(BLOCK)/routeeco.tcl $(BLOCK)/preroute.tcl $(BLOCK)/route.tcl $(LIB)/corners.tcl \
+	  $(DONT_USE)
+
+$(KEYS)/final.key: $(KEYS)/eco.key FORCE
 	@$(KEY) $@ $< $(BLOCK)/final.mk
 
 # Synthesis: Yosys netlist, then the database with per-unit cell counts
@@ -169,12 +173,29 @@ $(RESULTS)/4_cts.odb: $(KEYS)/cts.key | $(RESULTS)/3_4_place_resized.odb
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_route_routed.odb $(RESULTS)/5_4_eco.done
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Second repair round on freshly extracted wires, in a session of its own
+# (routeeco.tcl). It starts from the routed database that the route stage
+# wrote, kept as 5_route_routed.odb, and writes 5_route.odb for the final
+# stage.
+eco: $(RESULTS)/5_4_eco.done
+
+$(RESULTS)/5_4_eco.done: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
+	test -f $(RESULTS)/5_route_routed.odb || mv $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
+	mkdir -p $(BUILD)/eco
+	FLOW_LIB=$(abspath $(LIB)) BLOCK_DIR=$(abspath $(BLOCK)) ODB=$(RESULTS)/5_route_routed.odb \
+	  SDC=$(RESULTS)/5_route.sdc RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  WORK=$(BUILD)/eco REPORTS_DIR=$(REPORTS) DONT_USE_CELLS="$(DONT_USE)" \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ODB_OUT=$(RESULTS)/5_route.odb $(ORFS_LIBS) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(BLOCK)/routeeco.tcl > $(LOGS)/5_4_eco.log 2>&1
+	touch $@
 
 # Metal fill, final reports and the GDS
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_4_eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
