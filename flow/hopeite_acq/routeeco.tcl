@@ -129,15 +129,17 @@ foreach net [$block getNets] {
 utl::info FLW 971 "Nets routed again after the repair: $dirty"
 
 global_route -end_incremental -allow_congestion
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1]
-detailed_route {*}$route_args
 
-# Antenna rounds with a margin, because one net kept a ratio of 286 on
-# Metal2 through three rounds without one (run r24)
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 20
-  detailed_route {*}$route_args
-}
+# Antennas are repaired on the global routes, before the one detailed
+# route of this session. A second detailed_route in a reloaded session
+# reads the wires that the first wrote to off-grid SRAM and port pins as
+# diagonal and stops (DRT-1010, on run r24's replay), which is what ended
+# r18. The margin is there because one net kept a ratio of 286 on Metal2
+# through three rounds without one (run r24), and the router must not
+# stop on the overflow that the repair leaves to detailed routing.
+grt::set_allow_congestion 1
+repair_antennas -ratio_margin 20
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
