@@ -13,9 +13,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
-# After the antenna rounds: repair on extracted parasitics at both corners
-# and a reroute of the nets that it touched, with one more antenna round
-export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/postroute.tcl
+# The repair on extracted parasitics runs in the ECO stage (routeeco.tcl).
+# In the router's own session its incremental reroute crashed with signal
+# 11 in two of three runs (r23, r25).
 
 # Decap cells break Metal1 rules on this kit, so fill only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

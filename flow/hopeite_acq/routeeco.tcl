@@ -1,12 +1,11 @@
-# Second repair round on the routed database, in a session of its own
+# Repair on the routed database, first of two sessions
 #
-# The repair in the router's session reads the placement estimate for
-# every net it looks at, not only for those it changes, so it missed
-# routed nets over their slew limit (run r24: u_ring/_1583_, a 1 x gate
-# on a 275 um channel wire, 3.9 ns at sign-off). This round extracts the
-# routed layout afresh, repairs it on those parasitics at both corners,
-# and routes again only the nets that it touched. A reloaded routed
-# database rerouted cleanly here (run r23's replay), unlike r18's.
+# The routed layout is extracted afresh and repaired on those parasitics
+# at both corners, and the wires of every net that the repair touched are
+# removed. Routing them again is left to a session without timing
+# (routeeco_route.tcl), because the incremental router called back into
+# the delay calculator on edited nets and crashed with signal 11 in two
+# of three runs when the repair ran in the router's session (r23, r25).
 source $::env(FLOW_LIB)/corners.tcl
 read_sdc $::env(SDC)
 source $::env(BLOCK_DIR)/preroute.tcl
@@ -93,7 +92,6 @@ foreach net [$block getNets] {
 # Repairs, electrical first. New nets have no extracted wire, so only
 # buffers strong enough for a wire that the repair does not see are used.
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2]
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
@@ -128,21 +126,4 @@ foreach net [$block getNets] {
 }
 utl::info FLW 971 "Nets routed again after the repair: $dirty"
 
-global_route -end_incremental -allow_congestion
-
-# Antennas are repaired on the global routes, before the one detailed
-# route of this session. A second detailed_route in a reloaded session
-# reads the wires that the first wrote to off-grid SRAM and port pins as
-# diagonal and stops (DRT-1010, on run r24's replay), which is what ended
-# r18. The margin is there because one net kept a ratio of 286 on Metal2
-# through three rounds without one (run r24), and the router must not
-# stop on the overflow that the repair leaves to detailed routing.
-grt::set_allow_congestion 1
-repair_antennas -ratio_margin 20
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 write_db $::env(ODB_OUT)
