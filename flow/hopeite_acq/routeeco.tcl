@@ -1,11 +1,12 @@
 # Repair on the routed database, first of two sessions
 #
 # The routed layout is extracted afresh and repaired on those parasitics
-# at both corners, and the wires of every net that the repair touched are
-# removed. Routing them again is left to a session without timing
-# (routeeco_route.tcl), because the incremental router called back into
-# the delay calculator on edited nets and crashed with signal 11 in two
-# of three runs when the repair ran in the router's session (r23, r25).
+# at both corners. The wires of every net that the repair touched are
+# removed and those nets get new global routes. In the router's own
+# session the same incremental reroute crashed with signal 11 in two of
+# three runs (r23, r25); in a fresh session it ran in every replay.
+# Detailed routing follows in a session without timing
+# (routeeco_route.tcl).
 source $::env(FLOW_LIB)/corners.tcl
 read_sdc $::env(SDC)
 source $::env(BLOCK_DIR)/preroute.tcl
@@ -92,6 +93,7 @@ foreach net [$block getNets] {
 # Repairs, electrical first. New nets have no extracted wire, so only
 # buffers strong enough for a wire that the repair does not see are used.
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2]
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
@@ -126,4 +128,5 @@ foreach net [$block getNets] {
 }
 utl::info FLW 971 "Nets routed again after the repair: $dirty"
 
+global_route -end_incremental -allow_congestion
 write_db $::env(ODB_OUT)
