@@ -53,4 +53,10 @@ CL-3   A row that overlaps an SRAM kept its Metal1 followpin through the macro, 
 CL-4   A 1 x root clock gate drove its group's tree, 261 fF with 1.64 ns of slew (run r16).            Each root gate drives one ``sg13g2_buf_16`` beside it, and the group's tree starts there.         r21
 CL-5   Sinks hung directly on long branch nets saw up to 362 ps of clock slew (run r20).               A buffer beside each such sink, shared by up to 8 sinks within 60 um.                             r21
 CL-6   Fixed channel cells drove long wires unsized, up to 3.98 ns of slew (run r20).                  Channel cells are only placed from the clock tree on, so repair sizes them.                       r21
+CL-7   An inner clock gate drove its tree's root 188 fF away with 1.16 ns of slew, and that branch     Every inner clock gate whose registers' centre lies over 50 um away drives an sg13g2_buf_16       r24
+       (4.5 ns at the slow corner) set the balancer's target for the whole tree (run r23).             beside it, and the tree builder's clock wire estimate follows the extraction.
+CL-8   A register hung on a trunk net near its driver kept 310 ps of clock slew at typical (run r21).  After the tree, every register or SRAM clock pin over 120 ps at the slow corner gets a buffer     r24
+                                                                                                       beside it.
+CL-9   Repair on routed wires sized new buffers as if their nets had no wire, and left the engine      The repair runs in an ECO stage of its own on freshly extracted wires, with no buffer below 4 x.  r25
+       reset behind a 1 x buffer driving 488 fF (run r21).
 =====  ==============================================================================================  ================================================================================================  ===========

@@ -325,9 +325,13 @@ No vertical layer is free over an SRAM row, so no signal may cross one. Three ru
 
 The five root gates stand in the rows just inside the ``acq_clk`` pin, moved there before the clock tree is built. The kit's scan clock gate comes in one size, and as the root of a group that reaches 900 um it drove 261 fF with 1.64 ns of slew (run r16). Each root gate therefore drives one ``sg13g2_buf_16`` in the row below it, and the group's tree is built from that buffer. Park still stops every gated tree, because the buffer follows the gate. On the placement of run r20 this took the root gates' output slew at the slow corner from 0.76 to 1.24 ns down to 0.12 to 0.13 ns.
 
-The tree builder balances the gated groups by their insertion delay, so every group's registers see about the same latency, 2.5 to 3.4 ns at the typical corner (run r21) and 3.5 to 4.7 ns at the slow one (run r12), while the root gates see 0.9 to 2.2 ns at the slow corner on placement parasitics (the root-buffer trial in run r21's record). A root gate's enable therefore has about 3 ns less than a period, and its drivers must stay close to the gate's inputs in logic depth. The free-running registers get the same latency through a chain of delay buffers at the root of their tree (31 in run r16). ``make clock-report`` prints each group's latency, skew and worst clock slew at the typical corner.
+The clock gates inside the units are the same 1 x cell, placed by their enable logic, while the tree builder starts each gated tree at the centre of its registers. Every inner gate whose registers' centre lies more than 50 um away therefore drives an ``sg13g2_buf_16`` beside it (137 gates). Before that, a gate of ``u_trk`` drove 188 fF with 1.16 ns of slew, and its branch, the latest in the design at 4.5 ns, set the target to which the tree builder pads every other branch with delay buffers.
 
-A register, clock gate or SRAM that the tree builder hangs directly on a branch net more than 150 um from the net's driver gets a buffer beside it, shared by up to 8 such sinks within a 60 um box. Without it, such sinks saw up to 362 ps of clock slew at the typical corner (run r20), against a limit of 150 ps.
+The tree builder estimates clock wires at 0.6 ohm/um and 0.17 fF/um, which is the extracted resistance of every routing layer (0.44 ohm/um) with an allowance for vias. With the platform's 2.49 ohm/um it saw long branches as slow and put a buffer every 100 um. Branch buffers now stand every 300 um. On the same placement these two changes and the gate buffers took the registers' mean latency at the slow corner from 4.31 to 3.30 ns (placement parasitics), the balancer's delay buffers from 9.5 to 3.2 per register, and the hold buffers after the tree from 1,680 to 600 (the clock trials of run r24).
+
+The tree builder balances the gated groups by their insertion delay, so every group's registers see about the same latency, while the root gates see much less. A root gate's enable therefore has less than a period by the difference, and its drivers must stay close to the gate's inputs in logic depth. The free-running registers get the same latency through a chain of delay buffers at the root of their tree. ``make clock-report`` prints each group's latency, skew and worst clock slew at the typical corner.
+
+A register, clock gate or SRAM that the tree builder hangs directly on a branch net more than 150 um from the net's driver gets a buffer beside it, shared by up to 8 such sinks within a 60 um box. Without it, such sinks saw up to 362 ps of clock slew at the typical corner (run r20), against a limit of 150 ps. After that step the tree is timed, and every register or SRAM clock pin still over 120 ps at the slow corner gets a buffer in the same way. This catches sinks hung on a trunk net near its driver (``u_ring/sel_hot[2]`` read 255 ps, and 310 ps at typical once routed in run r21).
 
 The capture registers, their select gates and the channel bus buffers are fixed by the floorplan until the clock tree is built, and only placed after it, so that repair can size them for the channel wires that they drive.
 
