@@ -90,7 +90,7 @@ $(KEYS)/route.key: $(KEYS)/cts.key FORCE
 	@$(KEY) $@ $< $(BLOCK)/route.mk $(BLOCK)/route.tcl $(BLOCK)/preroute.tcl
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
-	@$(KEY) $@ $< $(BLOCK)/routeeco.tcl $(BLOCK)/routeeco_route.tcl $(BLOCK)/preroute.tcl $(BLOCK)/route.tcl $(LIB)/corners.tcl \
+	@$(KEY) $@ $< $(BLOCK)/routeeco.tcl $(BLOCK)/preroute.tcl $(BLOCK)/route.tcl $(LIB)/corners.tcl \
 	  $(DONT_USE)
 
 $(KEYS)/final.key: $(KEYS)/eco.key FORCE
@@ -175,11 +175,10 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/4_cts.odb
 	rm -f $(RESULTS)/5_route_routed.odb $(RESULTS)/5_4_eco.done
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair on freshly extracted wires in a session of its own (routeeco.tcl),
-# then the reroute of what it touched in a session without timing
-# (routeeco_route.tcl). It starts from the routed database that the route
-# stage wrote, kept as 5_route_routed.odb, and writes 5_route.odb for the
-# final stage.
+# Repair on freshly extracted wires and the reroute of what it touched, in
+# a session of its own (routeeco.tcl). It starts from the routed database
+# that the route stage wrote, kept as 5_route_routed.odb, and writes
+# 5_route.odb for the final stage.
 eco: $(RESULTS)/5_4_eco.done
 
 $(RESULTS)/5_4_eco.done: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
@@ -188,11 +187,8 @@ $(RESULTS)/5_4_eco.done: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
 	FLOW_LIB=$(abspath $(LIB)) BLOCK_DIR=$(abspath $(BLOCK)) ODB=$(RESULTS)/5_route_routed.odb \
 	  SDC=$(RESULTS)/5_route.sdc RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  WORK=$(BUILD)/eco REPORTS_DIR=$(REPORTS) DONT_USE_CELLS="$(DONT_USE)" \
-	  ODB_OUT=$(BUILD)/eco/5_4_eco_repaired.odb $(ORFS_LIBS) \
-	  $(OPENROAD_RUN) $(BLOCK)/routeeco.tcl > $(LOGS)/5_4_eco_repair.log 2>&1
-	BLOCK_DIR=$(abspath $(BLOCK)) ODB=$(BUILD)/eco/5_4_eco_repaired.odb REPORTS_DIR=$(REPORTS) \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ODB_OUT=$(RESULTS)/5_route.odb \
-	  $(OPENROAD_RUN) $(BLOCK)/routeeco_route.tcl > $(LOGS)/5_4_eco_route.log 2>&1
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ODB_OUT=$(RESULTS)/5_route.odb $(ORFS_LIBS) \
+	  $(OPENROAD_RUN) $(BLOCK)/routeeco.tcl > $(LOGS)/5_4_eco.log 2>&1
 	touch $@
 
 # Metal fill, final reports and the GDS

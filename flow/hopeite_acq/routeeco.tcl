@@ -1,12 +1,16 @@
-# Repair on the routed database, first of two sessions
+# Repair on the routed database, in a session of its own
 #
 # The routed layout is extracted afresh and repaired on those parasitics
 # at both corners. The wires of every net that the repair touched are
-# removed and those nets get new global routes. In the router's own
-# session the same incremental reroute crashed with signal 11 in two of
-# three runs (r23, r25); in a fresh session it ran in every replay.
-# Detailed routing follows in a session without timing
-# (routeeco_route.tcl).
+# removed, and those nets are routed again, globally and then in detail.
+# In the router's own session the same incremental reroute crashed with
+# signal 11 in two of three runs (r23, r25); in a fresh session it ran in
+# every replay. The detailed router is called once, and in the session
+# that rerouted the nets globally: a second call, or a call in a session
+# that only reads the global routes, read the router's own wires to
+# off-grid SRAM and port pins as diagonal and stopped (DRT-1010, on run
+# r24's replays, and the cause of r18's stop). So there is no antenna
+# round here, and the route stage's own rounds stand.
 source $::env(FLOW_LIB)/corners.tcl
 read_sdc $::env(SDC)
 source $::env(BLOCK_DIR)/preroute.tcl
@@ -129,4 +133,10 @@ foreach net [$block getNets] {
 utl::info FLW 971 "Nets routed again after the repair: $dirty"
 
 global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
 write_db $::env(ODB_OUT)
