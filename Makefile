@@ -172,19 +172,19 @@ $(RESULTS)/4_cts.odb: $(KEYS)/cts.key | $(RESULTS)/3_4_place_resized.odb
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/4_cts.odb
-	rm -f $(RESULTS)/5_route_routed.odb $(RESULTS)/5_4_eco.done
+	rm -f $(RESULTS)/5_4_eco.done
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair on freshly extracted wires and the reroute of what it touched, in
-# a session of its own (routeeco.tcl). It starts from the routed database
-# that the route stage wrote, kept as 5_route_routed.odb, and writes
-# 5_route.odb for the final stage.
+# a session of its own (routeeco.tcl). It starts from the detailed
+# router's own database (5_2_route.odb, before fill) and writes
+# 5_route.odb for the final stage. From the filled 5_route.odb the router
+# stopped at its first round on wires to off-grid pins (DRT-1010, r25).
 eco: $(RESULTS)/5_4_eco.done
 
 $(RESULTS)/5_4_eco.done: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
-	test -f $(RESULTS)/5_route_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	mkdir -p $(BUILD)/eco
-	FLOW_LIB=$(abspath $(LIB)) BLOCK_DIR=$(abspath $(BLOCK)) ODB=$(RESULTS)/5_route_routed.odb \
+	FLOW_LIB=$(abspath $(LIB)) BLOCK_DIR=$(abspath $(BLOCK)) ODB=$(RESULTS)/5_2_route.odb \
 	  SDC=$(RESULTS)/5_route.sdc RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  WORK=$(BUILD)/eco REPORTS_DIR=$(REPORTS) DONT_USE_CELLS="$(DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ODB_OUT=$(RESULTS)/5_route.odb $(ORFS_LIBS) \
