@@ -189,6 +189,8 @@ $(RESULTS)/5_4_eco.done: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
 	  WORK=$(BUILD)/eco REPORTS_DIR=$(REPORTS) DONT_USE_CELLS="$(DONT_USE)" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ODB_OUT=$(RESULTS)/5_route.odb $(ORFS_LIBS) \
 	  $(OPENROAD_RUN) $(BLOCK)/routeeco.tcl > $(LOGS)/5_4_eco.log 2>&1
+	ODB=$(RESULTS)/5_route.odb $(OPENROAD_RUN) $(LIB)/routed.tcl > $(LOGS)/5_4_eco_routed.log 2>&1 \
+	  || { cat $(LOGS)/5_4_eco_routed.log; exit 1; }
 	touch $@
 
 # Metal fill, final reports and the GDS
