@@ -93,7 +93,7 @@ $(KEYS)/eco.key: $(KEYS)/route.key FORCE
 	@$(KEY) $@ $< $(BLOCK)/routeeco.tcl $(BLOCK)/preroute.tcl $(BLOCK)/route.tcl $(LIB)/corners.tcl \
 	  $(DONT_USE)
 
-$(KEYS)/final.key: $(KEYS)/eco.key FORCE
+$(KEYS)/final.key: $(KEYS)/route.key FORCE
 	@$(KEY) $@ $< $(BLOCK)/final.mk
 
 # Synthesis: Yosys netlist, then the database with per-unit cell counts
@@ -176,10 +176,10 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair on freshly extracted wires and the reroute of what it touched, in
-# a session of its own (routeeco.tcl). It starts from the detailed
-# router's own database (5_2_route.odb, before fill) and writes
-# 5_route.odb for the final stage. From the filled 5_route.odb the router
-# stopped at its first round on wires to off-grid pins (DRT-1010, r25).
+# a session of its own (routeeco.tcl), from the detailed router's own
+# database (5_2_route.odb), into 5_4_eco.odb. Not part of the flow yet: in
+# run r25 the router stopped at its first round on reading its own wires
+# to off-grid SRAM and port pins (DRT-1010), and the stage fails.
 eco: $(RESULTS)/5_4_eco.done
 
 $(RESULTS)/5_4_eco.done: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
@@ -187,16 +187,16 @@ $(RESULTS)/5_4_eco.done: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
 	FLOW_LIB=$(abspath $(LIB)) BLOCK_DIR=$(abspath $(BLOCK)) ODB=$(RESULTS)/5_2_route.odb \
 	  SDC=$(RESULTS)/5_route.sdc RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  WORK=$(BUILD)/eco REPORTS_DIR=$(REPORTS) DONT_USE_CELLS="$(DONT_USE)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ODB_OUT=$(RESULTS)/5_route.odb $(ORFS_LIBS) \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ODB_OUT=$(RESULTS)/5_4_eco.odb $(ORFS_LIBS) \
 	  $(OPENROAD_RUN) $(BLOCK)/routeeco.tcl > $(LOGS)/5_4_eco.log 2>&1
-	ODB=$(RESULTS)/5_route.odb $(OPENROAD_RUN) $(LIB)/routed.tcl > $(LOGS)/5_4_eco_routed.log 2>&1 \
+	ODB=$(RESULTS)/5_4_eco.odb $(OPENROAD_RUN) $(LIB)/routed.tcl > $(LOGS)/5_4_eco_routed.log 2>&1 \
 	  || { cat $(LOGS)/5_4_eco_routed.log; exit 1; }
 	touch $@
 
 # Metal fill, final reports and the GDS
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_4_eco.done
+$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 

@@ -129,17 +129,9 @@ foreach net [$block getNets] {
 utl::info FLW 971 "Nets routed again after the repair: $dirty"
 
 global_route -end_incremental -allow_congestion
-# On a database whose wires the route stage's repair had rerouted in the
-# router's own session (r24), the router reported DRT-1010 for wires to
-# off-grid pins while reading them, routed on to 0 violations, and only
-# then returned the error. That error alone is let through, and the
-# sign-off's routing, DRC and LVS checks judge the result.
-if { [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1} message] } {
-  if { ![string match *DRT-1010* $message] } {
-    error $message
-  }
-  utl::warn FLW 974 "Detailed routing returned $message after reading wires to off-grid pins"
-}
+# The router reads its own wires to off-grid SRAM and port pins as
+# non-orthogonal here (DRT-1010) and stops at its first round (run r25)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
