@@ -55,9 +55,9 @@ Open (each has its row in signoff/pending):
 
 * There is no repair on extracted wires in the flow. In the router's own session the repair's incremental reroute crashed with signal 11 in two of three runs (r23, r25; r24 completed and brought setup to -1.193 ns on 8 endpoints). In a session of its own (`make eco`) the repair works on the extracted wires, but the detailed router then reads its own wires to off-grid SRAM and port pins as non-orthogonal and stops (DRT-1010) in all four forms tried (run record r25). The next step is to find what the one successful replay (r23's database, written in the router's session before its repair) had that r24's and r25's databases lack, or to keep the router's pin access away from off-grid geometry.
 * Setup and hold (r25: setup -1.117 ns on 51 endpoints, hold -0.124 ns on 16 at the fast corner). The worst setup paths run through the ring's capture-select gates on long channel wires.
-* Electrical (18 pins over the slew limit at the slow corner (worst 3.60 ns at `u_ring/wire13056/A`, driven by `u_ring/_1559_`), 10 over capacitance (worst 521 fF at `u_ring/bist_din_q[17]`)_SHORT). Gates that the kit has in one size only (`sg13g2_o21ai_1`) drive long channel wires, and the repair's rebuffering gives up on them (RSZ-0075). The ECO stage puts a strong buffer after each such driver, but it cannot finish.
-* Antenna (3 nets on the SRAM write-data bus, worst ratio 284 on Metal2 at the hold buffer `u_ring/hold12769`_SHORT), left by the route stage's two antenna rounds. The ECO stage has no antenna round, because a second detailed route in its session stops with DRT-1010.
-* port skew 0.552 ns at the slow corner (22 of 377 port registers over, worst `u_ring/bist_bm_q[44]` at 3.787 ns against a mean of 3.236 ns); clock slew passes. r24 met both (worst clock slew 115 ps at typical)_OPEN
+* Electrical (r25: 18 slew and 10 capacitance misses). Gates that the kit has in one size only (`sg13g2_o21ai_1`) drive long channel wires, and the repair's rebuffering gives up on them (RSZ-0075). The ECO stage puts a strong buffer after each such driver, but it cannot finish.
+* Antenna (r25: 3 nets on the SRAM write-data bus, worst ratio 284), left by the route stage's two antenna rounds. The ECO stage has no antenna round, because a second detailed route in its session stops with DRT-1010.
+* Clocks, port skew 0.552 ns on 22 of 377 port registers (r25). The same flow met it in r24, so nothing in the tree steers the port registers toward the mean, and the result depends on the layout.
 * Global routing reports congestion again after the incremental reroutes of its repair (an overflow of 2 in a full reroute of r23's repaired database); the detailed router clears it.
 * Global placement gives a different layout in a checkout at another path, so `make` repeats a layout exactly only in the same checkout path (r24 and r25 come from the same inputs up to placement).
 * The third round of RTL path fixes on the branch `rtl-timing3` (commit d34792e) is not merged. The frozen RTL meets the placement target with the full setup repair, so the freeze stands.
