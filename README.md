@@ -28,10 +28,10 @@ Slack is at the slow corner for setup and at the fast corner for hold, with the 
 | setup slack, sign-off | not negative | -1.117 ns (TNS -12.5 ns, 51 endpoints), `u_ring/sel_hot[1]` to `u_ring/read_data[46]`; recovery met (r24: -1.193 ns on 8 endpoints with the repair in the router's session) | r25 | open |
 | hold, sign-off | not negative | -0.124 ns at the fast corner (16 endpoints), -0.080 ns at the slow one, worst `u_gcor/history[11]` to the scan input of `u_ring/tag_p2[0]` | r25 | open |
 | electrical, sign-off | Liberty and SDC limits | 18 pins over the slew limit at the slow corner (worst 3.60 ns at `u_ring/wire13056/A`, driven by `u_ring/_1559_`), 10 over capacitance (worst 521 fF at `u_ring/bist_din_q[17]`) | r25 | open |
-| clocks, sign-off | port skew at most 0.5 ns, clock slew at most 150 ps | port skew 0.552 ns at the slow corner (22 of 377 port registers over, worst `u_ring/bist_bm_q[44]` at 3.787 ns against a mean of 3.236 ns); clock slew passes. r24 met both (worst clock slew 115 ps at typical) | r25, r24 | port skew 0.552 ns at the slow corner (22 of 377 port registers over, worst `u_ring/bist_bm_q[44]` at 3.787 ns against a mean of 3.236 ns); clock slew passes. r24 met both (worst clock slew 115 ps at typical)_STATE |
+| clocks, sign-off | port skew at most 0.5 ns, clock slew at most 150 ps | port skew 0.552 ns at the slow corner (22 of 377 port registers over, worst `u_ring/bist_bm_q[44]` at 3.787 ns against a mean of 3.236 ns); clock slew passes. r24 met both (worst clock slew 115 ps at typical) | r25, r24 | open |
 | antenna, sign-off | no violation | 3 nets on the SRAM write-data bus, worst ratio 284 on Metal2 at the hold buffer `u_ring/hold12769` | r25 | open |
 | crossings, sign-off | every crossing listed | 10 of 10 items | r25 | met |
-| LVS, sign-off | clean | every item, 10 of 10 | r25 | every item, 10 of 10_STATE |
+| LVS, sign-off | clean | every item, 10 of 10 | r25 | met |
 | DRC, sign-off | clean, main deck | main deck: no marker, 3 of 3 items | r25 | met |
 | cells | about 33,000 (sign-off bar 99,000) | 89,002 after placement, of which 76,767 logic and 9,828 flops | r22 | see the specification, Lanes |
 | standard-cell area | | 1.332 mm2 after placement, 1.449 mm2 after routing | r22, r25 | |
@@ -40,7 +40,7 @@ Slack is at the slow corner for setup and at the fast corner for hold, with the 
 | scan chains | 8 on `acq_clk`, 1 on `pclk`, balanced | 1,123 or 1,124 flops on `acq_clk`, 842 on `pclk` | r25 | met |
 | scan shift simulation | every chain shifts, no SRAM enable rises | PASS on r25's final netlist, nine chains at their traced lengths | r25 | met |
 | unknown outputs after reset (Icarus) | no unknown control output | PASS on the RTL, the synthesized netlist and r25's final netlist | r25 | met |
-| idle power | standard cells at most 15% of full load | 2.95% at typical (2.471 of 83.808 mW of standard-cell power, clock tree 2.026 mW of the idle figure), on r25's final netlist with the sign-off's typical parasitics | r25 | 2.95% at typical (2.471 of 83.808 mW of standard-cell power, clock tree 2.026 mW of the idle figure), on r25's final netlist with the sign-off's typical parasitics_STATE |
+| idle power | standard cells at most 15% of full load | 2.95% at typical (2.471 of 83.808 mW of standard-cell power, clock tree 2.026 mW of the idle figure), on r25's final netlist with the sign-off's typical parasitics | r25 | met |
 | bench | pass | 16 of 16 items, twelve runs | r25 | met |
 | offset throughput | 48/L = 12 cycles | `search_offset_cycles` 12, `offset_cycles` 13.846 | r25 | met |
 | tracking latency | at most 10 cycles | `track_latency_cycles` 9 | r25 | met |
