@@ -90,10 +90,10 @@ $(KEYS)/route.key: $(KEYS)/cts.key FORCE
 	@$(KEY) $@ $< $(BLOCK)/route.mk $(BLOCK)/route.tcl $(BLOCK)/preroute.tcl
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
-	@$(KEY) $@ $< $(BLOCK)/routeeco.tcl $(BLOCK)/preroute.tcl $(BLOCK)/route.tcl $(LIB)/corners.tcl \
-	  $(DONT_USE)
+	@$(KEY) $@ $< $(BLOCK)/eco.mk $(BLOCK)/extract.tcl $(BLOCK)/routeeco.tcl $(BLOCK)/preroute.tcl \
+	  $(BLOCK)/route.tcl $(LIB)/corners.tcl $(LIB)/routed.tcl $(DONT_USE)
 
-$(KEYS)/final.key: $(KEYS)/route.key FORCE
+$(KEYS)/final.key: $(KEYS)/eco.key FORCE
 	@$(KEY) $@ $< $(BLOCK)/final.mk
 
 # Synthesis: Yosys netlist, then the database with per-unit cell counts
@@ -167,31 +167,46 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key | $(RESULTS)/3_4_place_resized.odb
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
-# Global route with repair, detailed route with its antenna rounds, fill
-# cells
-route: $(RESULTS)/5_route.odb
+# Global route with repair, detailed route with its antenna rounds
+route: $(RESULTS)/5_2_route.odb
 
-$(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/4_cts.odb
-	rm -f $(RESULTS)/5_4_eco.done
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(KEYS)/route.key | $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt do-5_2_route
 
-# Repair on freshly extracted wires and the reroute of what it touched, in
-# a session of its own (routeeco.tcl), from the detailed router's own
-# database (5_2_route.odb), into 5_4_eco.odb. Not part of the flow yet: in
-# run r25 the router stopped at its first round on reading its own wires
-# to off-grid SRAM and port pins (DRT-1010), and the stage fails.
-eco: $(RESULTS)/5_4_eco.done
+# Repair on the routed layout (flow/hopeite_acq/eco.mk): each round
+# extracts the layout in a session of its own (extract.tcl), then repairs
+# on those parasitics and routes again what the repair touched
+# (routeeco.tcl). The last round places the fill cells, and the result is
+# the route stage's database for the final stage.
+eco: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_4_eco.done: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
-	mkdir -p $(BUILD)/eco
-	FLOW_LIB=$(abspath $(LIB)) BLOCK_DIR=$(abspath $(BLOCK)) ODB=$(RESULTS)/5_2_route.odb \
-	  SDC=$(RESULTS)/5_route.sdc RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  WORK=$(BUILD)/eco REPORTS_DIR=$(REPORTS) DONT_USE_CELLS="$(DONT_USE)" \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ODB_OUT=$(RESULTS)/5_4_eco.odb $(ORFS_LIBS) \
-	  $(OPENROAD_RUN) $(BLOCK)/routeeco.tcl > $(LOGS)/5_4_eco.log 2>&1
-	ODB=$(RESULTS)/5_4_eco.odb $(OPENROAD_RUN) $(LIB)/routed.tcl > $(LOGS)/5_4_eco_routed.log 2>&1 \
-	  || { cat $(LOGS)/5_4_eco_routed.log; exit 1; }
-	touch $@
+include $(BLOCK)/eco.mk
+ECO_ENV = FLOW_LIB=$(abspath $(LIB)) BLOCK_DIR=$(abspath $(BLOCK)) \
+  SDC=$(RESULTS)/5_1_grt.sdc RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+  DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  CLOCK_SLEW_NS=$(ECO_CLOCK_SLEW_NS) CONSTANT_INPUTS="$(ECO_CONSTANT_INPUTS)" \
+  ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) REROUTE=$(ECO_REROUTE) \
+  GLOBAL_ROUTE_ARGS="$(call setting,route,GLOBAL_ROUTE_ARGS)" $(ORFS_LIBS)
+
+$(RESULTS)/5_route.odb: $(KEYS)/eco.key | $(RESULTS)/5_2_route.odb
+	rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco
+	odb=$(RESULTS)/5_2_route.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  work=$(BUILD)/eco/$$round; mkdir -p $$work; \
+	  last=$$([ $$round = $(ECO_ROUNDS) ] && echo 1 || echo 0); \
+	  out=$$([ $$last = 1 ] && echo $(RESULTS)/5_3_fillcell.odb || echo $$work/eco.odb); \
+	  ODB=$$odb WORK=$$work RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	    $(OPENROAD_RUN) $(BLOCK)/extract.tcl > $(LOGS)/5_4_eco$${round}_extract.log 2>&1 \
+	    || { tail -20 $(LOGS)/5_4_eco$${round}_extract.log; exit 1; }; \
+	  $(ECO_ENV) ODB=$$odb WORK=$$work REPORTS_DIR=$$work FILL=$$last ODB_OUT=$$out \
+	    $(OPENROAD_RUN) $(BLOCK)/routeeco.tcl > $(LOGS)/5_4_eco$${round}.log 2>&1 \
+	    || { tail -20 $(LOGS)/5_4_eco$${round}.log; exit 1; }; \
+	  grep "FLW-097" $(LOGS)/5_4_eco$${round}.log; \
+	  odb=$$out; \
+	done
+	$(ORFS) do-5_route do-5_route.sdc
+	ODB=$@ $(OPENROAD_RUN) $(LIB)/routed.tcl > $(LOGS)/5_5_routed.log 2>&1 \
+	  || { cat $(LOGS)/5_5_routed.log; exit 1; }
 
 # Metal fill, final reports and the GDS
 final: $(RESULTS)/6_final.gds

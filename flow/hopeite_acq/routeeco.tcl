@@ -1,25 +1,16 @@
 # Repair on the routed database, in a session of its own
 #
-# The routed layout is extracted afresh and repaired on those parasitics
-# at both corners. The wires of every net that the repair touched are
-# removed, and those nets are routed again, globally and then in detail.
-# In the router's own session the same incremental reroute crashed with
-# signal 11 in two of three runs (r23, r25); in a fresh session it ran in
-# every replay. The detailed router is called once, so there is no
-# antenna round here, and the route stage's own rounds stand.
+# The routed layout, extracted in a session before this one (extract.tcl),
+# is repaired on those parasitics at both corners. The wires of every net
+# that the repair touched are removed, and those nets are routed again,
+# globally and then in detail, with antenna rounds after it as in the route
+# stage. In the router's own session the same incremental reroute crashed
+# with signal 11 in two of three runs (r23, r25).
 source $::env(FLOW_LIB)/corners.tcl
 read_sdc $::env(SDC)
 source $::env(BLOCK_DIR)/preroute.tcl
 set block [ord::get_db_block]
 remove_fillers
-
-# Extraction at the sign-off's capacitance spread
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(WORK)/slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $::env(WORK)/fast.spef
 read_spef -corner slow $::env(WORK)/slow.spef
 read_spef -corner fast $::env(WORK)/fast.spef
 set_propagated_clock [all_clocks]
@@ -78,6 +69,89 @@ proc eco_buffer_drivers {} {
   utl::info FLW 972 "Drivers over their slew or capacitance limit given a buffer: $added"
 }
 
+# Clock buffers on long clock wires
+#
+# A clock buffer whose net reads more slew at the slow corner than
+# CLOCK_SLEW_NS once extracted is given the next size up. In run r25 the
+# ring registers' level-3 net (one sg13g2_buf_8, four leaf buffers up to
+# 800 um apart, 0.52 pF) read 0.42 ns of slew and held the BIST registers
+# 0.55 ns behind the mean of the port registers.
+proc eco_clock_drivers {} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  set unmatched 0
+  foreach db_net [sta::find_all_clk_nets] {
+    set net [get_nets -quiet [$db_net getName]]
+    if { $net eq "" } {
+      incr unmatched
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if { [get_property $pin direction] eq "output" } {
+        set driver $pin
+        continue
+      }
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if { $slew > $worst } {
+          set worst $slew
+        }
+      }
+    }
+    if { $driver eq "" || $worst <= $::env(CLOCK_SLEW_NS) } {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    if { $size < 0 || $size == [llength $sizes] - 1 } {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+    incr resized
+  }
+  if { $unmatched > 0 } {
+    utl::error FLW 974 "Clock nets not found by name in the timer: $unmatched"
+  }
+  utl::info FLW 973 "Clock buffers given the next size up: $resized"
+}
+
+# Inputs that reach logic without a buffer
+#
+# The scan stitch joins some scan inputs straight to their chain's first
+# flop (run r25: scan_in[4], [5], [6], [8]). Each input whose net reaches
+# anything but a buffer, a delay cell or a diode gets a buffer beside its
+# pin. Inputs held constant in every mode are left as they are.
+proc eco_port_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}
+         || [$bterm getName] in $::env(CONSTANT_INPUTS) } {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if { ![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]] } {
+        set bare 1
+      }
+    }
+    if { !$bare } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name eco_port -net_name eco_port_net
+    incr added
+  }
+  utl::info FLW 975 "Inputs given a buffer: $added"
+}
+
 # Cells and connections before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -93,10 +167,19 @@ foreach net [$block getNets] {
 # Repairs, electrical first. New nets have no extracted wire, so only
 # buffers strong enough for a wire that the repair does not see are used.
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2]
-global_route -start_incremental
+# Pin access as the route stage computes it before its global route. A
+# fresh session has none, and the global router then led new nets to the
+# SRAMs' off-grid pins across their Metal4 supply pins, where the detailed
+# router left 654 shorts (replay of run r25).
+pin_access
+if { $::env(REROUTE) eq "changed" } {
+  global_route -start_incremental
+}
+eco_clock_drivers
+eco_port_buffers
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.0 -verbose
 eco_buffer_drivers
 detailed_placement
 check_placement -verbose
@@ -121,20 +204,36 @@ foreach net [$block getNets] {
       }
     }
   }
-  if { $changed && [$net getWire] ne "NULL" } {
+  if { ($changed || $::env(REROUTE) eq "all") && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr dirty
   }
 }
 utl::info FLW 971 "Nets routed again after the repair: $dirty"
 
-global_route -end_incremental -allow_congestion
-# The router reads its own wires to off-grid SRAM and port pins as
-# non-orthogonal here (DRT-1010) and stops at its first round (run r25)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
+# REROUTE = changed: the nets above are routed again, globally on top of
+# the others' guides. REROUTE = all: every net is routed again, with the
+# route stage's global-route settings.
+if { $::env(REROUTE) eq "changed" } {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+} else {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
+# Detailed routing with the route stage's rounds, then its antenna rounds
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1]
+detailed_route {*}$drt_args
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 10 -iterations 3
+  detailed_route {*}$drt_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
-check_placement
+if { $::env(FILL) } {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
 global_connect
 write_db $::env(ODB_OUT)

@@ -1,0 +1,16 @@
+# Repair on the routed layout (Makefile, eco stage)
+#
+# Rounds of extraction, repair and reroute. Repair sees no wire on the nets
+# it creates, so a second round reads them once they are routed.
+ECO_ROUNDS = 2
+# Clock buffers whose net reads more slew than this at the slow corner,
+# extracted, get the next size up (sign-off's limit is 150 ps at typical)
+ECO_CLOCK_SLEW_NS = 0.25
+# Inputs held constant in every mode, which need no buffer at their pin
+ECO_CONSTANT_INPUTS = scan_mode
+# Antenna rounds after each detailed route, each stopping once the check
+# is clean (the route stage has two: three nets were left in run r25)
+ECO_ANTENNA_ROUNDS = 4
+# Which nets each round routes again: "changed" (those whose cells the
+# repair changed, moved or added) or "all"
+ECO_REROUTE = changed
