@@ -222,11 +222,14 @@ if { $::env(REROUTE) eq "changed" } {
     {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 
-# Detailed routing with the route stage's rounds, then its antenna rounds
+# Detailed routing with the route stage's rounds, then its antenna rounds.
+# The diodes' global reroute must allow congestion as the one above does:
+# otherwise it marks the guides congested where the incremental route left
+# overflow, and the detailed router refuses them (DRT-0352, run r26).
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1]
 detailed_route {*}$drt_args
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 10 -iterations 3
+  repair_antennas -ratio_margin 10 -allow_congestion
   detailed_route {*}$drt_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
