@@ -166,7 +166,12 @@ foreach net [$block getNets] {
 
 # Repairs, electrical first. New nets have no extracted wire, so only
 # buffers strong enough for a wire that the repair does not see are used.
-set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2]
+# Delay cells are kept for hold: with the small buffers barred, the
+# electrical repair took an sg13g2_dlygate4sd3_1 as the buffer of a reset
+# fanout net, which then drove 412 fF with 2.6 ns of slew and cost 2.08 ns
+# of recovery (run r26, first round).
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2 $delay_cells]
 # Pin access as the route stage computes it before its global route. A
 # fresh session has none, and the global router then led new nets to the
 # SRAMs' off-grid pins across their Metal4 supply pins, where the detailed
@@ -179,6 +184,7 @@ eco_clock_drivers
 eco_port_buffers
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.06 -setup_margin 0.0 -verbose
 eco_buffer_drivers
 detailed_placement
