@@ -57,6 +57,7 @@ CL-7   An inner clock gate drove its tree's root 188 fF away with 1.16 ns of sle
        (4.5 ns at the slow corner) set the balancer's target for the whole tree (run r23).             beside it, and the tree builder's clock wire estimate follows the extraction.
 CL-8   A register hung on a trunk net near its driver kept 310 ps of clock slew at typical (run r21).  After the tree, every register or SRAM clock pin over 120 ps at the slow corner gets a buffer     r24
                                                                                                        beside it.
-CL-9   Repair on routed wires sized new buffers as if their nets had no wire, and left the engine      Open. The repair moved to an ECO stage of its own on freshly extracted wires, with no buffer      r25
-       reset behind a 1 x buffer driving 488 fF (run r21).                                             below 4 x, but the router stops there on its own wires to off-grid pins (DRT-1010).
+CL-9   Repair on routed wires sized new buffers as if their nets had no wire, and left the engine      The repair runs in an ECO stage of its own, on wires extracted in another session, with no        r26
+       reset behind a 1 x buffer driving 488 fF (run r21).                                             buffer below 4 x and no delay cell outside hold repair, in two rounds. Recovery, slew,
+                                                                                                       capacitance, antenna and port skew met in r26; setup and hold stay open (signoff/pending).
 =====  ==============================================================================================  ================================================================================================  ===========

@@ -333,6 +333,8 @@ The tree builder balances the gated groups by their insertion delay, so every gr
 
 A register, clock gate or SRAM that the tree builder hangs directly on a branch net more than 150 um from the net's driver gets a buffer beside it, shared by up to 8 such sinks within a 60 um box. Without it, such sinks saw up to 362 ps of clock slew at the typical corner (run r20), against a limit of 150 ps. After that step the tree is timed, and every register or SRAM clock pin still over 120 ps at the slow corner gets a buffer in the same way. This catches sinks hung on a trunk net near its driver (``u_ring/sel_hot[2]`` read 255 ps, and 310 ps at typical once routed in run r21).
 
+Once routed, the ECO stage gives every clock buffer whose net reads more than 0.25 ns of slew at the slow corner, on extracted wires, the next size up. In run r25 the ring registers' level-3 net ran from one ``sg13g2_buf_8`` to four leaf buffers up to 800 um apart (0.52 pF, 0.42 ns of slew) and held the BIST registers 0.55 ns behind the mean of the port registers. With an ``sg13g2_buf_16`` there the latest of them arrives 0.23 ns earlier on the same wires (12 buffers were resized in run r26).
+
 The capture registers, their select gates and the channel bus buffers are fixed by the floorplan until the clock tree is built, and only placed after it, so that repair can size them for the channel wires that they drive.
 
 Each capture group's tree must stay in its own channel, since a leaf net that crosses a row has no vertical track. The tree builder merges touching hard blockages and macros into one obstruction and moves buffers out of it, so the cell blockage of the column gap stops at each pair of rows and leaves the middle channel open. With one blockage over all four rows, the trees of the middle channel's capture groups were built below row 1 and above row 4 (run r14). A clock net over the fanout limit of 8 after the tree gets one buffer for each group of up to 8 loads.
