@@ -38,9 +38,9 @@ Slack is at the slow corner for setup and at the fast corner for hold, with the 
 | utilization | 52% | 50.2% after placement | r22 | met |
 | outline | at most 4,232,000 um2, 52% at about 1.6:1 | die 2,591.52 by 1,632.96 um (4,231,848 um2), core 2,571.36 by 1,610.28 um | frozen | met |
 | scan chains | 8 on `acq_clk`, 1 on `pclk`, balanced | 1,123 or 1,124 flops on `acq_clk`, 842 on `pclk` | r25 | met |
-| scan shift simulation | every chain shifts, no SRAM enable rises | PASS on r25's final netlist, nine chains at their traced lengths | r25 | met |
-| unknown outputs after reset (Icarus) | no unknown control output | PASS on the RTL, the synthesized netlist and r25's final netlist | r25 | met |
-| idle power | standard cells at most 15% of full load | 2.95% at typical (2.471 of 83.808 mW of standard-cell power, clock tree 2.026 mW of the idle figure), on r25's final netlist with the sign-off's typical parasitics | r25 | met |
+| scan shift simulation | every chain shifts, no SRAM enable rises | PASS on r26's final netlist, nine chains at their traced lengths | r26 | met |
+| unknown outputs after reset (Icarus) | no unknown control output | PASS on the RTL, the synthesized netlist and r26's final netlist | r26 | met |
+| idle power | standard cells at most 15% of full load | 2.94% at typical (2.475 of 84.064 mW of standard-cell power, clock tree 2.030 mW of the idle figure), on r26's final netlist with the sign-off's typical parasitics | r26 | met |
 | bench | pass | 16 of 16 items, twelve runs | r26 | met |
 | offset throughput | 48/L = 12 cycles | `search_offset_cycles` 12, `offset_cycles` 13.846 | r25 | met |
 | tracking latency | at most 10 cycles | `track_latency_cycles` 9 | r25 | met |
