@@ -1,8 +1,10 @@
 # Repair on the routed layout (Makefile, eco stage)
 #
-# Rounds of extraction, repair and reroute. Repair sees no wire on the nets
-# it creates, so a second round reads them once they are routed.
-ECO_ROUNDS = 2
+# Rounds of extraction, repair and reroute. Repair sees only an estimate
+# of the wire on the nets it creates, so each later round reads them once
+# they are routed. Run r26 left setup -0.404 ns after two rounds, with the
+# third round's repair estimate at +0.059 ns.
+ECO_ROUNDS = 3
 # Clock buffers whose net reads more slew than this at the slow corner,
 # extracted, get the next size up (sign-off's limit is 150 ps at typical)
 ECO_CLOCK_SLEW_NS = 0.25

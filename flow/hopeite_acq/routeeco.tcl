@@ -11,6 +11,17 @@ read_sdc $::env(SDC)
 source $::env(BLOCK_DIR)/preroute.tcl
 set block [ord::get_db_block]
 remove_fillers
+
+# Parasitics: the extracted SPEF files, and a placement estimate for every
+# net that the repair creates or changes. Without an estimate the timer has
+# no parasitics source, and a new or changed net counts its pin loads only,
+# so the repair's slack came out optimistic. Each net is first estimated
+# from its Steiner tree, and the SPEF files then replace that estimate on
+# every routed net. The wire values are the route stage's calibration for
+# Metal3, the layer that carries most of the signal wire (preroute.tcl);
+# the platform's estimate has 2.07 ohm/um.
+set_wire_rc -signal -resistance 4.45E-04 -capacitance 1.83E-04
+estimate_parasitics -placement
 read_spef -corner slow $::env(WORK)/slow.spef
 read_spef -corner fast $::env(WORK)/fast.spef
 set_propagated_clock [all_clocks]
@@ -67,6 +78,7 @@ proc eco_buffer_drivers {} {
     incr added
   }
   utl::info FLW 972 "Drivers over their slew or capacitance limit given a buffer: $added"
+  return $added
 }
 
 # Clock buffers on long clock wires
@@ -183,11 +195,38 @@ if { $::env(REROUTE) eq "changed" } {
 eco_clock_drivers
 eco_port_buffers
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+# The strong buffers go in ahead of the timing repairs. Added after the
+# hold repair, one such buffer behind u_ring/bist_bm_q[34] (315 fF, 1.63 ns
+# of slew) made its path to the SRAM write-mask pins 1.0 ns faster, and
+# hold there read -0.353 ns at the slow corner (run r26, second round).
+eco_buffer_drivers
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.06 -setup_margin 0.0 -verbose
-eco_buffer_drivers
+if { [eco_buffer_drivers] > 0 } {
+  repair_timing -hold -hold_margin 0.06 -setup_margin 0.0 -verbose
+}
+
+# Only new and resized cells are legalized. Every other cell is locked
+# where it stands, since a cell that moves takes its nets' wires with it:
+# in run r26 the legalizer moved 1,157 cells in the first round (50 clock
+# buffers and registers among them), 2,546 nets were routed again, and
+# one of them, u_gcor/_06789_, came back from the incremental global route
+# with 103 fF of wire in place of 12 fF, on the worst setup path.
+set held [dict create]
+foreach inst [$block getInsts] {
+  set key [$inst getName]
+  if { [dict exists $before $key] && [lindex [dict get $before $key] 1] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    dict set held $key 1
+  }
+}
+utl::info FLW 976 "Cells locked for the legalizer: [dict size $held]"
 detailed_placement
+dict for {key _} $held {
+  [$block findInst $key] setPlacementStatus PLACED
+}
 check_placement -verbose
 eco_summary "Repaired, old wires on changed nets"
 
