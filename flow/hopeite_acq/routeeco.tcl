@@ -12,16 +12,6 @@ source $::env(BLOCK_DIR)/preroute.tcl
 set block [ord::get_db_block]
 remove_fillers
 
-# Parasitics: the extracted SPEF files, and a placement estimate for every
-# net that the repair creates or changes. Without an estimate the timer has
-# no parasitics source, and a new or changed net counts its pin loads only,
-# so the repair's slack came out optimistic. Each net is first estimated
-# from its Steiner tree, and the SPEF files then replace that estimate on
-# every routed net. The wire values are the route stage's calibration for
-# Metal3, the layer that carries most of the signal wire (preroute.tcl);
-# the platform's estimate has 2.07 ohm/um.
-set_wire_rc -signal -resistance 4.45E-04 -capacitance 1.83E-04
-estimate_parasitics -placement
 read_spef -corner slow $::env(WORK)/slow.spef
 read_spef -corner fast $::env(WORK)/fast.spef
 set_propagated_clock [all_clocks]
