@@ -16,3 +16,9 @@ ECO_ANTENNA_ROUNDS = 4
 # Which nets each round routes again: "changed" (those whose cells the
 # repair changed, moved or added) or "all"
 ECO_REROUTE = changed
+# Weak drivers (size 1 or 2) of more than this much extracted wire, in fF,
+# on the worst path to each of up to ECO_PATH_COUNT endpoints per group
+# within ECO_PATH_SLACK_NS of failing at the slow corner, get a buffer
+ECO_PATH_WIRE_FF = 40
+ECO_PATH_COUNT = 100
+ECO_PATH_SLACK_NS = 0.15

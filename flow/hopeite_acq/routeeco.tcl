@@ -26,6 +26,74 @@ eco_summary "Extracted"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 \
   > $::env(REPORTS_DIR)/5_4_eco_before.rpt
 
+# A net whose only loads are buffers that this stage added. Its extracted
+# wire stays with it in the timer until it is routed again, although the
+# buffer now drives that wire, so it reads over its limits still: in run
+# r27's first round every one of the 15 buffered drivers was buffered a
+# second time in series.
+proc eco_buffered {net} {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match *eco_* [[$iterm getInst] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Weak drivers of long wires on the worst setup paths
+#
+# Cells of size 1 or 2 that drive a long wire on a path within
+# PATH_SLACK_NS of failing get a buffer beside them, which then drives the
+# routed wire. The repair's own rebuffering gives up on such drivers once
+# the wires are extracted (RSZ-0075), and its pin swaps and resizes read
+# better than they route: in a third round on run r26's layout, with only
+# 90 nets routed again, the repair estimated +0.059 ns and the extraction
+# read -0.331 ns on u_gcor/length_ng[5] to the enable of u_gcor/_14188_,
+# where an sg13g2_nand2_2 and an sg13g2_nor2_2 drive 84 fF and 91 fF.
+proc eco_buffer_paths {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scene [sta::find_scene slow]
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $::env(PATH_COUNT) \
+                  -endpoint_path_count 1 -slack_max $::env(PATH_SLACK_NS)] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || [catch {$iterm getInst} inst] } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if { ![regexp {_[12]$} $master] || [regexp {^sg13g2_(buf|dlygate|.*lgcp)} $master] } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [eco_buffered $net] } {
+        continue
+      }
+      set sta_net [get_nets -of_objects $pin]
+      set wire [$sta_net wire_capacitance $scene max]
+      if { $wire > $::env(PATH_WIRE_FF) * 1e-15 } {
+        dict set nets [$net getName] [list $iterm $sta_net $wire]
+      }
+    }
+  }
+  set added 0
+  dict for {name item} $nets {
+    lassign $item iterm sta_net wire
+    lassign [$iterm getAvgXY] ok x y
+    set cell [expr {$wire > 150e-15 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    insert_buffer -buffer_cell $cell -net $sta_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_path -net_name eco_path_net
+    incr added
+  }
+  utl::info FLW 977 "Weak drivers of long wires on paths within $::env(PATH_SLACK_NS) ns given a buffer: $added"
+}
+
 # Drivers left over their slew or capacitance limit
 #
 # The kit has some gates in one size only (sg13g2_o21ai_1), and where such
@@ -51,7 +119,7 @@ proc eco_buffer_drivers {} {
       continue
     }
     set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
+    if { $driver eq "NULL" || [eco_buffered $net] } {
       continue
     }
     dict set drivers [$net getName] [list $driver [get_nets -of_objects $pin]]
@@ -190,7 +258,11 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # of slew) made its path to the SRAM write-mask pins 1.0 ns faster, and
 # hold there read -0.353 ns at the slow corner (run r26, second round).
 eco_buffer_drivers
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+eco_buffer_paths
+# No pin swaps: a swapped net loses its extracted wire in the timer and is
+# estimated afresh along a straight route, so the swap reads a gain that
+# the reroute does not give (17 swaps in the round above).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.06 -setup_margin 0.0 -verbose
 if { [eco_buffer_drivers] > 0 } {
