@@ -263,10 +263,13 @@ eco_buffer_paths
 # estimated afresh along a straight route, so the swap reads a gain that
 # the reroute does not give (17 swaps in the round above).
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -verbose
+# Hold keeps 0.1 ns in hand: with 0.06 ns, the third round on run r26's
+# layout estimated +0.060 ns at the fast corner and read -0.020 ns once
+# routed and extracted.
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.06 -setup_margin 0.0 -verbose
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -verbose
 if { [eco_buffer_drivers] > 0 } {
-  repair_timing -hold -hold_margin 0.06 -setup_margin 0.0 -verbose
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -verbose
 }
 
 # Only new and resized cells are legalized. Every other cell is locked
