@@ -22,3 +22,7 @@ ECO_REROUTE = changed
 ECO_PATH_WIRE_FF = 40
 ECO_PATH_COUNT = 100
 ECO_PATH_SLACK_NS = 0.15
+# A clock net over ECO_CLOCK_SLEW_NS whose driver is already the strongest
+# clock buffer: each group of its loads with one more than this far from
+# the driver (um, Manhattan) gets a buffer of its own
+ECO_CLOCK_SPLIT_UM = 300

@@ -187,6 +187,143 @@ proc eco_clock_drivers {} {
   utl::info FLW 973 "Clock buffers given the next size up: $resized"
 }
 
+# Long clock nets behind the strongest clock buffer
+#
+# A clock net that still reads more slew than CLOCK_SLEW_NS at the slow
+# corner once its driver is an sg13g2_buf_16 is slow for its wire, not for
+# its driver. Its loads are split into two groups by position (two-means,
+# seeded by the two loads farthest apart; antenna diodes go with the
+# nearer group but do not seed it), and each group with a load more than
+# CLOCK_SPLIT_UM from the driver is driven by an sg13g2_buf_16 halfway
+# between the driver and the group's centre. In run r28 the ring
+# registers' net clknet_3_3__leaf_clk_ring_regs (12 loads up to 918 um
+# away) came back from its reroute with 537 fF and 2.9 kohm in place of
+# 469 fF and 2.1 kohm; its western leaves read 0.87 ns of slew, and the
+# BIST registers behind them were 0.75 ns later than the mean of the port
+# registers at the slow corner. It runs before the clock drivers are
+# resized, so that it acts only on nets whose driver was already the
+# strongest in the round before.
+proc eco_clock_split {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(CLOCK_SPLIT_UM) * $dbu}]
+  set split {}
+  foreach db_net [sta::find_all_clk_nets] {
+    set net [get_nets -quiet [$db_net getName]]
+    if { $net eq "" } {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if { [get_property $pin direction] eq "output" } {
+        set driver $pin
+        continue
+      }
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if { $slew > $worst } {
+          set worst $slew
+        }
+      }
+    }
+    if { $driver eq "" || $worst <= $::env(CLOCK_SLEW_NS) } {
+      continue
+    }
+    set driver_iterm [sta::sta_to_db_pin $driver]
+    if { [[[$driver_iterm getInst] getMaster] getName] ne "sg13g2_buf_16" } {
+      continue
+    }
+    lassign [$driver_iterm getAvgXY] ok dx dy
+    set loads {}
+    set diodes {}
+    foreach iterm [$db_net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if { [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+        lappend diodes [list $iterm $x $y]
+      } else {
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if { [llength $loads] < 2 } {
+      continue
+    }
+    lappend split [list $db_net $dx $dy $loads $diodes]
+  }
+  set added 0
+  foreach item $split {
+    lassign $item db_net dx dy loads diodes
+    # Seeds: the two loads farthest apart
+    set best -1
+    foreach a $loads {
+      foreach b $loads {
+        set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+        if { $d > $best } {
+          set best $d
+          set centres [list [lrange $a 1 2] [lrange $b 1 2]]
+        }
+      }
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+      set groups [list {} {}]
+      foreach load $loads {
+        lassign $load iterm x y
+        set side [eco_nearer $centres $x $y]
+        lset groups $side [concat [lindex $groups $side] [list $load]]
+      }
+      set centres [lmap group $groups centre $centres {
+        if { [llength $group] == 0 } { set centre } else { eco_centre $group }
+      }]
+    }
+    set far [lmap group $groups {
+      set any 0
+      foreach load $group {
+        lassign $load iterm x y
+        if { abs($x - $dx) + abs($y - $dy) > $limit } {
+          set any 1
+        }
+      }
+      set any
+    }]
+    foreach diode $diodes {
+      lassign $diode iterm x y
+      set side [eco_nearer $centres $x $y]
+      lset groups $side [concat [lindex $groups $side] [list $diode]]
+    }
+    foreach group $groups centre $centres group_far $far {
+      if { !$group_far } {
+        continue
+      }
+      lassign $centre cx cy
+      set pins [lmap load $group {get_pins [[lindex $load 0] getName]}]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+        -location [list [expr {($dx + $cx) / 2.0 / $dbu}] [expr {($dy + $cy) / 2.0 / $dbu}]] \
+        -buffer_name eco_clock -net_name eco_clock_net
+      incr added
+    }
+  }
+  utl::info FLW 978 "Clock nets split by a buffer for their far loads: $added buffers on [llength $split] nets"
+}
+
+proc eco_nearer {centres x y} {
+  lassign [lindex $centres 0] x0 y0
+  lassign [lindex $centres 1] x1 y1
+  expr {abs($x - $x1) + abs($y - $y1) < abs($x - $x0) + abs($y - $y0) ? 1 : 0}
+}
+
+proc eco_centre {group} {
+  set sx 0.0
+  set sy 0.0
+  foreach load $group {
+    set sx [expr {$sx + [lindex $load 1]}]
+    set sy [expr {$sy + [lindex $load 2]}]
+  }
+  list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+}
+
 # Inputs that reach logic without a buffer
 #
 # The scan stitch joins some scan inputs straight to their chain's first
@@ -250,6 +387,7 @@ pin_access
 if { $::env(REROUTE) eq "changed" } {
   global_route -start_incremental
 }
+eco_clock_split
 eco_clock_drivers
 eco_port_buffers
 repair_design -slew_margin 10 -cap_margin 10 -verbose
