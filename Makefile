@@ -199,7 +199,7 @@ $(RESULTS)/5_route.odb: $(KEYS)/eco.key | $(RESULTS)/5_2_route.odb
 	  ODB=$$odb WORK=$$work RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	    $(OPENROAD_RUN) $(BLOCK)/extract.tcl > $(LOGS)/5_4_eco$${round}_extract.log 2>&1 \
 	    || { tail -20 $(LOGS)/5_4_eco$${round}_extract.log; exit 1; }; \
-	  $(ECO_ENV) ODB=$$odb WORK=$$work REPORTS_DIR=$$work FILL=$$last ODB_OUT=$$out \
+	  $(ECO_ENV) ODB=$$odb WORK=$$work REPORTS_DIR=$$work FILL=$$last LAST=$$last ODB_OUT=$$out \
 	    $(OPENROAD_RUN) $(BLOCK)/routeeco.tcl > $(LOGS)/5_4_eco$${round}.log 2>&1 \
 	    || { tail -20 $(LOGS)/5_4_eco$${round}.log; exit 1; }; \
 	  grep "FLW-097" $(LOGS)/5_4_eco$${round}.log; \

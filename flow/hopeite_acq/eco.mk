@@ -4,7 +4,9 @@
 # of the wire on the nets it creates, so each later round reads them once
 # they are routed. Run r26 left setup -0.404 ns after two rounds, with the
 # third round's repair estimate at +0.059 ns.
-ECO_ROUNDS = 3
+# Run r29 read hold -0.007 ns after three, the third having split clock
+# nets; the last round now leaves the clock nets as they are.
+ECO_ROUNDS = 4
 # Clock buffers whose net reads more slew than this at the slow corner,
 # extracted, get the next size up (sign-off's limit is 150 ps at typical)
 ECO_CLOCK_SLEW_NS = 0.25

@@ -387,8 +387,14 @@ pin_access
 if { $::env(REROUTE) eq "changed" } {
   global_route -start_incremental
 }
-eco_clock_split
-eco_clock_drivers
+# The last round changes no clock net, since no round after it reads the
+# reroute: in run r29 the third and last round split three clock nets,
+# estimated hold at +0.100 ns at the fast corner and read -0.007 ns once
+# routed, at bank 2's data inputs.
+if { !$::env(LAST) } {
+  eco_clock_split
+  eco_clock_drivers
+}
 eco_port_buffers
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # The strong buffers go in ahead of the timing repairs. Added after the
