@@ -57,10 +57,11 @@ CL-7   An inner clock gate drove its tree's root 188 fF away with 1.16 ns of sle
        (4.5 ns at the slow corner) set the balancer's target for the whole tree (run r23).             beside it, and the tree builder's clock wire estimate follows the extraction.
 CL-8   A register hung on a trunk net near its driver kept 310 ps of clock slew at typical (run r21).  After the tree, every register or SRAM clock pin over 120 ps at the slow corner gets a buffer     r24
                                                                                                        beside it.
-CL-9   Repair on routed wires sized new buffers as if their nets had no wire, and left the engine      The repair runs in an ECO stage of its own, on wires extracted in another session, with no        r26, r29
+CL-9   Repair on routed wires sized new buffers as if their nets had no wire, and left the engine      The repair runs in an ECO stage of its own, on wires extracted in another session, with no        r26, r30
        reset behind a 1 x buffer driving 488 fF (run r21).                                             buffer below 4 x and no delay cell outside hold repair; cells it does not change stay locked
-                                                                                                       while it legalizes, weak drivers of long wires on near-critical paths get a buffer, and three
-                                                                                                       rounds read each reroute. Setup and hold met at sign-off (r28, r29).
-CL-10  An upsized clock buffer's net came back from its reroute with 2.9 kohm in place of 2.1 kohm     A clock net still over 0.25 ns of slew behind an sg13g2_buf_16 gets an sg13g2_buf_16 for each     r29
+                                                                                                       while it legalizes, weak drivers of long wires on near-critical paths get a buffer, and four
+                                                                                                       rounds read each reroute, the last changing no clock net. Setup and hold met at sign-off (r28 to
+                                                                                                       r30).
+CL-10  An upsized clock buffer's net came back from its reroute with 2.9 kohm in place of 2.1 kohm     A clock net still over 0.25 ns of slew behind an sg13g2_buf_16 gets an sg13g2_buf_16 for each     r29, r30
        and 0.87 ns of slew at its far leaves; port skew read 0.748 ns (run r28).                       group of its loads more than 300 um away. Port skew 0.406 ns at sign-off.
 =====  ==============================================================================================  ================================================================================================  ===========
