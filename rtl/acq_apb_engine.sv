@@ -3,13 +3,14 @@
 // pulses the commands in the cycle the new copy is visible. A register read
 // takes its data three cycles after the address is held, and a read of a
 // hypothesis entry or the candidate list fails unless the search clock ran
-// all that time. After acq_rst_n no request is taken until both requests
-// have been seen low, which drops a transfer that the reset cut.
+// all that time. After acq_rst_n, engine_alive stays low until the pclk side
+// has answered that it saw it low, which drops a transfer that the reset cut.
 
 module acq_apb_engine (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         apb_alive,
+  input  logic         engine_alive_seen,
   input  logic         gcor_enable,
 
   // holding flops
@@ -36,6 +37,7 @@ module acq_apb_engine (
   output logic [31:0]  read_data,
   output logic         read_error,
   output logic         engine_alive,
+  output logic         apb_alive_seen,
 
   // configuration copy
   output logic         cfg_park,
@@ -137,6 +139,7 @@ module acq_apb_engine (
   logic commit_req_s;
   logic read_req_s;
   logic apb_alive_s;
+  logic alive_seen_s;
 
   acq_sync2 u_sync_commit_req (
     .clk   (clk),
@@ -159,11 +162,34 @@ module acq_apb_engine (
     .q     (apb_alive_s)
   );
 
+  // Reset value 1 holds engine_alive low until a real sample of the answer
+  acq_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_alive_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (engine_alive_seen),
+    .q     (alive_seen_s)
+  );
+
+  // Reset handshake
+  // The pclk side drops both requests at the edge at which it lowers
+  // engine_alive_seen, so once that is seen here, a request still shown by
+  // a synchronizer is stale and the rise waits for both to be low.
+  // apb_alive_seen falls at the edge that drops both acknowledges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_alive <= 1'b0;
-    end else if (!commit_req_s && !read_req_s) begin
+    end else if (!alive_seen_s && !commit_req_s && !read_req_s) begin
       engine_alive <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_alive_seen <= 1'b0;
+    end else begin
+      apb_alive_seen <= apb_alive_s;
     end
   end
 
@@ -371,8 +397,10 @@ module acq_apb_engine (
   logic [31:0] status_q;
   logic [13:0] status_select;
   logic        count_word;
+  logic        read_answer;
 
   assign search_port = word[7];
+  assign read_answer = (read_state == READ_WAIT) & (wait_count == 2'd2) & apb_alive_s;
   assign sw_rd_addr = word[3:0];
   assign cand_rd_addr = {1'b0, word[4:1]};
   assign cand_rd_word = word[0];
@@ -413,8 +441,6 @@ module acq_apb_engine (
       wait_count <= '0;
       search_ran <= 1'b0;
       read_ack <= 1'b0;
-      read_data <= '0;
-      read_error <= 1'b0;
       status_q <= '0;
     end else if (!apb_alive_s) begin
       read_state <= READ_IDLE;
@@ -437,21 +463,7 @@ module acq_apb_engine (
           wait_count <= wait_count + 2'd1;
           search_ran <= search_ran & tick_search;
           status_q <= status_data;
-          if (wait_count == 2'd2) begin
-            read_error <= search_port & ~(search_ran & tick_search);
-            if (!search_port) begin
-              read_data <= status_q;
-            end else if (search_ran && tick_search) begin
-              if (count_word) begin
-                read_data <= {27'd0, cand_count};
-              end else if (word[6]) begin
-                read_data <= cand_rd_data;
-              end else begin
-                read_data <= sw_rd_data;
-              end
-            end else begin
-              read_data <= '0;
-            end
+          if (read_answer) begin
             read_ack <= 1'b1;
             read_state <= READ_DONE;
           end
@@ -463,6 +475,27 @@ module acq_apb_engine (
           end
         end
       endcase
+    end
+  end
+
+  // The answer has no reset, because the pclk side may still take it on a
+  // synchronized acknowledge that was raised before acq_rst_n.
+  always_ff @(posedge clk) begin
+    if (read_answer) begin
+      read_error <= search_port & ~(search_ran & tick_search);
+      if (!search_port) begin
+        read_data <= status_q;
+      end else if (search_ran && tick_search) begin
+        if (count_word) begin
+          read_data <= {27'd0, cand_count};
+        end else if (word[6]) begin
+          read_data <= cand_rd_data;
+        end else begin
+          read_data <= sw_rd_data;
+        end
+      end else begin
+        read_data <= '0;
+      end
     end
   end
 

@@ -2,8 +2,9 @@
 // and read handshakes. Registers of this domain answer in the first access
 // cycle. A COMMIT write copies the configuration and the command bits into
 // holding flops and raises the commit request, and a read of an engine
-// register holds its address and raises the read request. While the engine
-// is in reset both requests are dropped and engine accesses are refused.
+// register holds its address and raises the read request. Until the engine
+// and this side have each seen the other leave reset, both requests are
+// dropped and engine accesses are refused.
 
 module acq_apb_regs (
   input  logic         pclk,
@@ -48,7 +49,9 @@ module acq_apb_regs (
 
   // domain state
   output logic         apb_alive,
+  output logic         engine_alive_seen,
   input  logic         engine_alive,
+  input  logic         apb_alive_seen,
   input  logic         engine_parked,
   input  logic [5:0]   engine_irq
 );
@@ -57,6 +60,7 @@ module acq_apb_regs (
   logic       commit_ack_s;
   logic       read_ack_s;
   logic       alive_s;
+  logic       apb_seen_s;
   logic       parked_s;
   logic [5:0] irq_s;
 
@@ -74,18 +78,27 @@ module acq_apb_regs (
     .q     (read_ack_s)
   );
 
-  // The engine counts as alive out of presetn, so that a reset of this
-  // domain alone does not refuse the first accesses after it.
-  acq_sync2 #(
-    .RESET_VALUE (1'b1)
-  ) u_sync_alive (
+  // Each receiver below resets to the value on which this side waits, so
+  // nothing acts on a synchronizer before it holds a real sample.
+  acq_sync2 u_sync_alive (
     .clk   (pclk),
     .rst_n (rst_n),
     .d     (engine_alive),
     .q     (alive_s)
   );
 
-  acq_sync2 u_sync_parked (
+  acq_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_apb_seen (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (apb_alive_seen),
+    .q     (apb_seen_s)
+  );
+
+  acq_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_parked (
     .clk   (pclk),
     .rst_n (rst_n),
     .d     (engine_parked),
@@ -132,7 +145,7 @@ module acq_apb_regs (
   assign word = paddr[11:2];
   assign aligned = (paddr[1:0] == 2'b00);
   assign busy = commit_req | commit_ack_s;
-  assign engine_reset = ~alive_s;
+  assign engine_reset = ~(alive_s & apb_alive);
 
   assign is_config = (word >= 10'h001) && (word <= 10'h012);
   assign is_commit = (word == 10'h014);
@@ -197,8 +210,10 @@ module acq_apb_regs (
   apb_state_t state;
   logic       write_ok;
   logic       finish;
+  logic       read_start;
 
   assign finish = (state == RESPOND) & psel & penable;
+  assign read_start = (state == ENGINE) & ~engine_reset & ~read_req & ~read_ack_s;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,7 +223,6 @@ module acq_apb_regs (
       pslverr <= 1'b0;
       write_ok <= 1'b0;
       read_req <= 1'b0;
-      read_word <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -252,9 +266,8 @@ module acq_apb_regs (
             pslverr <= read_error;
             pready <= 1'b1;
             state <= RESPOND;
-          end else if (!read_req && !read_ack_s) begin
+          end else if (read_start) begin
             read_req <= 1'b1;
-            read_word <= word;
           end
         end
       endcase
@@ -331,8 +344,8 @@ module acq_apb_regs (
     end
   end
 
-  // Holding flops have no reset, so that presetn in the middle of a commit
-  // cannot change what the engine is loading.
+  // The holding flops and read_word have no reset, so that presetn in the
+  // middle of a transfer cannot change what the engine is taking.
   always_ff @(posedge pclk) begin
     if (commit_now) begin
       hold_ctrl <= ctrl;
@@ -351,6 +364,12 @@ module acq_apb_regs (
     end
   end
 
+  always_ff @(posedge pclk) begin
+    if (read_start) begin
+      read_word <= word;
+    end
+  end
+
   // interrupt
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -360,12 +379,20 @@ module acq_apb_regs (
     end
   end
 
-  // this domain out of reset, as seen by the engine
+  // Reset handshake
+  // apb_alive rises only once the engine has answered that it saw it low and
+  // has dropped both acknowledges, so a presetn pulse of any width reaches
+  // the engine. engine_alive_seen falls at the edge that drops both requests
+  // and tells the engine that this side has seen it in reset.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       apb_alive <= 1'b0;
+      engine_alive_seen <= 1'b0;
     end else begin
-      apb_alive <= 1'b1;
+      engine_alive_seen <= alive_s;
+      if (!apb_seen_s && !commit_ack_s && !read_ack_s) begin
+        apb_alive <= 1'b1;
+      end
     end
   end
 

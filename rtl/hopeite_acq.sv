@@ -719,7 +719,9 @@ module hopeite_acq (
   logic [31:0]  read_data;
   logic         read_error;
   logic         apb_alive;
+  logic         apb_alive_seen;
   logic         engine_alive;
+  logic         engine_alive_seen;
   logic [5:0]   irq_status;
 
   acq_apb_regs u_apb_regs (
@@ -755,7 +757,9 @@ module hopeite_acq (
     .read_data         (read_data),
     .read_error        (read_error),
     .apb_alive         (apb_alive),
+    .engine_alive_seen (engine_alive_seen),
     .engine_alive      (engine_alive),
+    .apb_alive_seen    (apb_alive_seen),
     .engine_parked     (parked),
     .engine_irq        (irq_status)
   );
@@ -765,6 +769,7 @@ module hopeite_acq (
     .clk                 (acq_clk),
     .rst_n               (rst_n),
     .apb_alive           (apb_alive),
+    .engine_alive_seen   (engine_alive_seen),
     .gcor_enable         (gcor_enable),
     .hold_ctrl           (hold_ctrl),
     .hold_gcor_cfg       (hold_gcor_cfg),
@@ -787,6 +792,7 @@ module hopeite_acq (
     .read_data           (read_data),
     .read_error          (read_error),
     .engine_alive        (engine_alive),
+    .apb_alive_seen      (apb_alive_seen),
     .cfg_park            (cfg_park),
     .cfg_sat_en          (cfg_sat_en),
     .cfg_ter_en          (cfg_ter_en),
