@@ -207,6 +207,7 @@ module hopeite_acq_tb;
   bit     stream_active [0:1] = '{1'b0, 1'b0};
   bit     stream_lenient [0:1] = '{1'b0, 1'b0};
   bit     stream_offer_only [0:1] = '{1'b0, 1'b0};
+  bit     stream_free [0:1] = '{1'b0, 1'b0};
   int     stream_next [0:1] = '{0, 0};
   int     stream_end [0:1] = '{0, 0};
   longint stream_planned [0:1] = '{0, 0};
@@ -232,9 +233,9 @@ module hopeite_acq_tb;
         xfer_pending[p] = 1'b0;
         if (parked_known)
           fail($sformatf("%s transfer at edge %0d while the engine is parked", path_name[p], cyc));
-        if (stream_offer_only[p] || !stream_active[p] || stream_next[p] >= stream_end[p]) begin
+        if (stream_offer_only[p] || (!stream_free[p] && (!stream_active[p] || stream_next[p] >= stream_end[p]))) begin
           fail($sformatf("%s transfer at edge %0d where none may take place", path_name[p], cyc));
-        end else begin
+        end else if (!stream_free[p]) begin
           stream_next[p]++;
           if (stream_next[p] < stream_end[p])
             stream_planned[p] = cyc + longint'(samples[p][stream_next[p] + 1][31:16]);
@@ -256,7 +257,7 @@ module hopeite_acq_tb;
 
       // offer for the next edge
       drive_valid[p] = 1'b0;
-      if (stream_offer_only[p]) begin
+      if (stream_offer_only[p] || stream_free[p]) begin
         drive_valid[p] = 1'b1;
         drive_data[p] = 16'h7F80;
       end else if (stream_active[p] && stream_next[p] < stream_end[p] && cyc + 1 >= stream_planned[p]) begin
@@ -984,6 +985,161 @@ module hopeite_acq_tb;
                      rd_data, rd_err));
   endtask
 
+  // acq_rst_n pulses at set times, down to less than a clock period. A transfer
+  // flagged for the edge after the fall is dropped, and the count reached at
+  // the fall is kept for the count reads below.
+  realtime pulse_fall = 0.0;
+  realtime pulse_width = 0.0;
+  int      pulse_accepted = 0;
+  event    pulse_start;
+
+  always begin
+    @(pulse_start);
+    #(pulse_fall - $realtime);
+    pulse_accepted = accepted[0] + int'(xfer_pending[0]);
+    acq_rst_n = 1'b0;
+    xfer_pending[0] = 1'b0;
+    xfer_pending[1] = 1'b0;
+    #(pulse_width);
+    acq_rst_n = 1'b1;
+  end
+
+  task automatic acq_pulse(input realtime fall, input realtime width);
+    pulse_fall = fall;
+    pulse_width = width;
+    ->pulse_start;
+  endtask
+
+  // Reads COMMIT_STATUS back to back until engine_reset has been 1 and then 0 with busy 0.
+  // engine_reset stays 1 for at least three pclk edges after a reset of any width, so it
+  // cannot fall between two reads.
+  task automatic wait_reset_seen(input bit seen_before, input string what);
+    bit seen = seen_before;
+    int reads = 0;
+    do begin
+      apb_read(R_COMMIT_STATUS);
+      reads++;
+      if (rd_data[CS_ENGINE_RESET] === 1'b1)
+        seen = 1'b1;
+    end while (!(seen && rd_data[CS_ENGINE_RESET] === 1'b0 && rd_data[CS_BUSY] === 1'b0) && reads < 40);
+    if (!seen)
+      fail($sformatf("%s: COMMIT_STATUS.engine_reset never read 1", what));
+    else if (rd_data[CS_ENGINE_RESET] !== 1'b0 || rd_data[CS_BUSY] !== 1'b0)
+      fail($sformatf("%s: COMMIT_STATUS 0x%08h after 40 reads", what, rd_data));
+  endtask
+
+  // Short and four-cycle acq_rst_n pulses that fall 0.5 to 12 ns after the pclk edge that
+  // ends a COMMIT write, before the engine can load it (three acq_clk edges at the
+  // earliest). The commit must be dropped on both sides, so the engine stays parked.
+  task automatic special_pulse_commit(input logic [31:0] data);
+    realtime widths [4];
+    realtime offsets [3] = '{0.5, 6.0, 12.0};
+    string   what;
+    widths = '{0.5, 4.0, 15.0, 4.0 * acq_period};
+    acq_reset_assert();
+    wait_acq(4);
+    acq_reset_release();
+    streams_offer_only(1'b0);
+    wait_reset_seen(1'b1, "acq_rst_n before the pulses");
+    foreach (widths[w])
+      foreach (offsets[k]) begin
+        what = $sformatf("acq_rst_n pulse of %0.1f ns, %0.1f ns after a COMMIT", widths[w], offsets[k]);
+        apb_setup(1'b1, R_COMMIT, data);
+        acq_pulse(pclk_rise + 20.0 + offsets[k], widths[w]);
+        apb_finish(APB_WAIT_MAX);
+        if (rd_err !== 1'b0)
+          fail($sformatf("%s: COMMIT refused", what));
+        wait_reset_seen(1'b0, what);
+        wait_acq(20);
+        apb_read(R_STATUS);
+        if (rd_err !== 1'b0 || rd_data !== 32'h1 || sat_ready !== 1'b0)
+          fail($sformatf("%s: STATUS 0x%08h (pslverr %0d) and sat_ready %0d, expected the engine parked",
+                         what, rd_data, rd_err, sat_ready));
+      end
+  endtask
+
+  // acq_rst_n pulses of 0.5 ns to four cycles that fall from 10 ns before to 50 ns after
+  // the setup edge of a STATUS read, before the engine can sample STATUS (49 ns at the
+  // earliest). The engine runs before each pulse, so STATUS reads 0, and 1 after it. The
+  // read must end with pslverr.
+  task automatic special_pulse_read(input logic [31:0] commit);
+    realtime widths [4];
+    realtime setup_edge;
+    string   what;
+    widths = '{0.5, 4.0, 15.0, 4.0 * acq_period};
+    foreach (widths[w])
+      for (int k = 0; k < 7; k++) begin
+        what = $sformatf("acq_rst_n pulse of %0.1f ns, %0d ns after the setup edge of a STATUS read",
+                         widths[w], 10 * k - 10);
+        op_commit(commit);
+        op_read(R_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0, 1'b0);
+        @(posedge pclk);
+        #1;
+        setup_edge = pclk_rise + 20.0;
+        acq_pulse(setup_edge + 10.0 * k - 10.0, widths[w]);
+        apb_read(R_STATUS);
+        if (rd_err !== 1'b1)
+          fail($sformatf("%s: read gave 0x%08h without pslverr", what, rd_data));
+        wait_reset_seen(rd_err === 1'b1, what);
+        op_read(R_STATUS, 32'h1, 32'hFFFF_FFFF, 1'b0, 1'b0);
+      end
+  endtask
+
+  // Four-cycle acq_rst_n pulses swept over the last cycles of a SAT_COUNT read while the
+  // satellite stream runs at full rate. The read must end with pslverr or with a count
+  // that stood between its setup edge and the reset.
+  task automatic special_pulse_count(input logic [31:0] commit);
+    realtime setup_edge;
+    int      low;
+    stream_free[0] = 1'b1;
+    for (int k = 0; k < 21; k++) begin
+      op_commit(commit);
+      wait_acq(60);
+      @(posedge pclk);
+      #1;
+      setup_edge = pclk_rise + 20.0;
+      acq_pulse(setup_edge + 60.0 + 4.0 * k, 4.0 * acq_period);
+      apb_setup(1'b0, R_SAT_COUNT, 32'd0);
+      low = accepted_by(0, acq_edge_at(setup_edge));
+      apb_finish(APB_WAIT_MAX);
+      if (rd_err === 1'b0 && (rd_data[31:16] !== 16'd0 || int'(rd_data[15:0]) < low || int'(rd_data[15:0]) > pulse_accepted))
+        fail($sformatf("SAT_COUNT read with acq_rst_n %0d ns after its setup edge gave 0x%08h, expected pslverr or %0d to %0d",
+                       60 + 4 * k, rd_data, low, pulse_accepted));
+      wait_reset_seen(rd_err === 1'b1, "acq_rst_n late in a SAT_COUNT read");
+    end
+    stream_free[0] = 1'b0;
+  endtask
+
+  // presetn pulses while acq_rst_n is held, each followed by an access whose setup edge is
+  // 1 to 4 pclk edges after presetn rises. COMMIT_STATUS must read engine_reset and parked
+  // from the first access, and COMMIT must be refused.
+  task automatic special_apb_release_held(input logic [31:0] data);
+    acq_reset_assert();
+    for (int k = 0; k < 8; k++) begin
+      @(posedge pclk);
+      #3;
+      presetn = 1'b0;
+      repeat (6) @(negedge pclk);
+      @(posedge pclk);
+      #3;
+      presetn = 1'b1;
+      repeat (k / 2) @(negedge pclk);
+      if (k % 2 == 1) begin
+        apb_write(R_COMMIT, data);
+        if (rd_err !== 1'b1)
+          fail($sformatf("COMMIT with its setup edge %0d pclk edges after presetn, acq_rst_n held, not refused", k / 2 + 1));
+      end
+      apb_read(R_COMMIT_STATUS);
+      if (rd_err !== 1'b0 || rd_data !== 32'h6)
+        fail($sformatf("COMMIT_STATUS 0x%08h (pslverr %0d) %0d pclk edges after presetn with acq_rst_n held, expected 0x6",
+                       rd_data, rd_err, k / 2 + 1));
+    end
+    wait_acq(4);
+    acq_reset_release();
+    streams_offer_only(1'b0);
+    op_poll(R_COMMIT_STATUS, 32'h4, 32'h7, 40);
+  endtask
+
   // A write to a configuration register and one to COMMIT, back to back behind a COMMIT,
   // are both refused because busy cannot fall within four pclk edges of the commit.
   task automatic special_busy_refusal(input logic [31:0] ctrl, input logic [31:0] commit);
@@ -1412,9 +1568,22 @@ module hopeite_acq_tb;
 
       OP_SPECIAL:
         case (int'(arg_a))
-          SP_RESET_ACQ_READ:   special_reset_acq_read(12'(arg_b));
-          SP_RESET_ACQ_COMMIT: special_reset_acq_commit(arg_b);
-          SP_RESET_APB_COMMIT: special_reset_apb_commit(arg_b);
+          SP_RESET_ACQ_READ:
+            case (int'(arg_c))
+              0: special_reset_acq_read(12'(arg_b));
+              1: special_pulse_read(arg_d);
+              default: special_pulse_count(arg_d);
+            endcase
+          SP_RESET_ACQ_COMMIT:
+            if (arg_c[0])
+              special_pulse_commit(arg_b);
+            else
+              special_reset_acq_commit(arg_b);
+          SP_RESET_APB_COMMIT:
+            if (arg_c[0])
+              special_apb_release_held(arg_b);
+            else
+              special_reset_apb_commit(arg_b);
           SP_RESET_APB_READ:   special_reset_apb_read(12'(arg_b));
           SP_PARK_WAIT:        special_park_wait(int'(arg_b));
           SP_UNPARK_BEGIN:     special_unpark_begin();

@@ -878,6 +878,16 @@ def reset_acq():
     sc.ring_check()
     for path in (SAT, TER):
         sc.state(path)
+
+    # acq_rst_n pulses of 0.5 ns to four cycles across a commit and across reads, the
+    # satellite stream offered at full rate during the count reads
+    sc.ctrl(park=0, sat_en=1, ter_en=0, capture=0, gcor_en=0, trk_sat_en=0, trk_ter_en=0)
+    sc.special(SP_RESET_ACQ_COMMIT, commit_word(load=True), 1)
+    sc.special(SP_RESET_ACQ_READ, STATUS, 1, commit_word(load=True))
+    sc.special(SP_RESET_ACQ_READ, COUNT[SAT], 2, commit_word(load=True))
+    sc.acq_reset()
+    engine_after_reset(sc)
+    config_kept(sc)
     return sc
 
 
@@ -923,6 +933,13 @@ def reset_apb():
     for path in (SAT, TER):
         sc.state(path)
     sc.ring_check()
+
+    # presetn pulses while acq_rst_n is held, each with an access in its first cycles
+    sc.special(SP_RESET_APB_COMMIT, commit_word(load=True), 1)
+    sc.acq_reset()
+    sc.apb_reset()
+    engine_after_reset(sc)
+    config_kept(sc)
     return sc
 
 
