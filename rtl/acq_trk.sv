@@ -1,10 +1,12 @@
 // Tracking of the satellite (path 0) and terrestrial (path 1) paths, and the
 // handover. Every accepted sample of a tracked path raises a request whose
-// operands come from the live window and the path's registers in that same
-// cycle. Once the lanes have written the path's early and late entries we
-// read them back, step phase, frequency and the early-late integrator, and
-// at chip phase 63 close the symbol. Updates are processed in the order their
-// samples were accepted, satellite first within a cycle.
+// operands are the live window and the chip slice and phasor index held
+// from the edge before the request. Once the lanes have written the path's
+// early and late entries we read them back, step phase, frequency and the
+// early-late integrator, and at chip phase 63 close the symbol. Updates are
+// processed in the order their samples were accepted, satellite first within
+// a cycle. A load of a path that acts from the edge that takes an update's
+// operands to the edge after its step drops that update, entries aside.
 
 module acq_trk (
   input  logic         clk,
@@ -139,9 +141,12 @@ module acq_trk (
   logic [287:0] early [2];
   logic [287:0] late [2];
   logic [31:0]  chips [2];
+  logic [7:0]   phasor [2];
   logic [255:0] uw_twice;
   logic [1:0]   raise;
   logic [1:0]   req_pend;
+  logic [1:0]   in_flight;
+  logic [1:0]   dropped;
 
   assign uw_twice = {cfg_uw, cfg_uw};
 
@@ -165,11 +170,11 @@ module acq_trk (
   assign sat_early = early[0];
   assign sat_late = late[0];
   assign sat_chips = chips[0];
-  assign sat_phasor = phase[0][15:8];
+  assign sat_phasor = phasor[0];
   assign ter_early = early[1];
   assign ter_late = late[1];
   assign ter_chips = chips[1];
-  assign ter_phasor = phase[1][15:8];
+  assign ter_phasor = phasor[1];
 
   // requests, held until the scheduler takes them, which keeps its own
   // copy of the pending flags
@@ -353,13 +358,48 @@ module acq_trk (
         dll_now <= dll[read_path];
         dll_plus <= (dll[read_path] == 8'h7F) ? 8'h7F : dll[read_path] + 8'd1;
         dll_minus <= (dll[read_path] == 8'h80) ? 8'h80 : dll[read_path] - 8'd1;
-        load_seen <= load[read_path];
+        load_seen <= load[read_path] | dropped[read_path];
       end
 
-      s_valid <= u_valid & u_symbol & ~ended[u_path];
+      s_valid <= u_valid & u_symbol & ~ended[u_path] & ~load_seen & ~load[u_path];
       if (u_valid) begin
         s_path <= u_path;
         symbol_metric <= 16'(energy17(sum_p_i, sum_p_q));
+      end
+    end
+  end
+
+  // Updates in flight
+  // An update is in flight from its request until R1 hands it to U. The
+  // phasor index is held over that time, like the chip slice, and is what
+  // trk_<path>_phase reports. A load of the path in that time, or at the
+  // edge before the request, when the slice was last taken, marks the
+  // update dropped, because its operands are no longer the path's state.
+  logic [1:0] r1_leaving;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      r1_leaving[p] = r1_valid & (read_path == 1'(p));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      dropped <= '0;
+      phasor[0] <= '0;
+      phasor[1] <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (raise[p]) begin
+          in_flight[p] <= 1'b1;
+        end else if (r1_leaving[p]) begin
+          in_flight[p] <= 1'b0;
+        end
+        dropped[p] <= load[p] | (dropped[p] & (raise[p] | in_flight[p]));
+        if (!raise[p] && !in_flight[p]) begin
+          phasor[p] <= phase[p][15:8];
+        end
       end
     end
   end
@@ -477,7 +517,7 @@ module acq_trk (
       h_valid <= 1'b0;
       h_path <= 1'b0;
     end else begin
-      h_valid <= s_valid;
+      h_valid <= s_valid & ~load[s_path];
       if (s_valid) begin
         h_path <= s_path;
       end
@@ -569,10 +609,10 @@ module acq_trk (
       logic [1:0] lock_new;
       lock_new = lock;
 
-      // The step works on the path's state taken a cycle earlier. A load in
-      // that cycle has already replaced it, so the step is dropped.
-      // Timing steps here rather than with the symbol's lock, so the next
-      // sample of the path takes its chips from the new tau.
+      // A dropped update leaves the loaded state alone. A load at this edge
+      // or the next replaces what the step writes, and the symbol end is
+      // dropped with it. Timing steps here rather than with the symbol's
+      // lock, so the next sample of the path takes its chips from the new tau.
       if (u_valid && !load_seen) begin
         phase[u_path] <= phase_stepped;
         freq[u_path] <= freq_next;
@@ -587,7 +627,7 @@ module acq_trk (
       // After tau steps up, the next update sees chip phase 63 again. It
       // belongs to the new symbol, so an update right after a symbol end
       // never ends one.
-      if (u_valid) begin
+      if (u_valid && !load_seen) begin
         ended[u_path] <= u_symbol & ~ended[u_path];
       end
 
@@ -668,10 +708,10 @@ module acq_trk (
       trk_sat_upd <= trk_written[0];
       trk_ter_upd <= trk_written[1];
       if (trk_written[0]) begin
-        trk_sat_phase <= phase[0][15:8];
+        trk_sat_phase <= phasor[0];
       end
       if (trk_written[1]) begin
-        trk_ter_phase <= phase[1][15:8];
+        trk_ter_phase <= phasor[1];
       end
 
       // symbol outputs, in the cycle of the handover decision
