@@ -303,7 +303,9 @@ module acq_seq (
   end
 
   // Status
-  // The search ends once its last result has left the lanes and the peak detector.
+  // The search ends once its last result has left the lanes and the peak
+  // detector. A start with no offsets ends at its own edge instead, because
+  // in park a command gives the search clock that one edge only.
   assign finished = search_busy & ~in_offset & ~offsets_left & ~(|stage_result) & ~peak_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,7 +316,8 @@ module acq_seq (
     end else begin
       irq_search_done <= 1'b0;
       if (cmd_search_start) begin
-        search_busy <= 1'b1;
+        search_busy <= (cfg_search_count != 14'd0);
+        irq_search_done <= (cfg_search_count == 14'd0);
         search_done_count <= '0;
       end else if (cmd_search_stop) begin
         search_busy <= 1'b0;
