@@ -256,10 +256,10 @@ Corner cases
 These rules complete the sections above where two events meet. The testbench checks the ones that a port or register can show.
 
 Search
-  A live search takes the samples accepted at or after the edge at which the start command acts. ``SEARCH_DONE`` counts the offsets whose last segment has been issued, and ``SEARCH_CYCLES`` does not count while the engine is parked. A ``SEARCH_COUNT`` of 0 ends the search at once with the interrupt and leaves ``SEARCH_CYCLES`` at 0. A stop keeps the list as it stands, drops later results, and clears ``search_busy`` without the interrupt. ``search_busy`` falls, and ``search_done`` is set, one edge after the last insert. A start and a freeze in one commit act in that order, so the copy is empty. A candidate place beyond the count reads 0 in both words. The first live offset after leaving park mixes samples from before and after park.
+  A live search takes the samples accepted at or after the edge at which the start command acts. ``SEARCH_DONE`` counts the offsets whose last segment has been issued, and ``SEARCH_CYCLES`` does not count while the engine is parked. A ``SEARCH_COUNT`` of 0 ends the search at the edge at which the start acts, also in park. ``search_busy`` is then 0, ``search_done`` is set as at any other end, and ``SEARCH_CYCLES`` stays at 0. A stop keeps the list as it stands, drops later results, and clears ``search_busy`` without the interrupt. ``search_busy`` falls, and ``search_done`` is set, one edge after the last insert. A start and a freeze in one commit act in that order, so the copy is empty. A candidate place beyond the count reads 0 in both words. The first live offset after leaving park mixes samples from before and after park.
 
 Commands in park
-  A commit while the engine is parked still acts. Each command opens its group's root gate for one edge, so tracking loads, handover requests and the search start, stop and freeze act in park. An interrupt pulse from a stopped group is counted only in the cycle after that group's clock edge.
+  A commit while the engine is parked still acts. Each command opens its group's root gate for one edge, so tracking loads, handover requests and the search start, stop and freeze act in park. At that edge each command makes every change that a register or port shows, so none waits in park for a second edge. A search started with offsets stays busy until the unpark, or until a stop ends it. An interrupt pulse from a stopped group is counted only in the cycle after that group's clock edge.
 
 Ring and guard correlator
   A change of N, G or ``ring_src`` clears the correlator even while it or capture is off. Changing ``GCOR_CFG.n`` between 2 and 3 (both 4096) is not a change. A ring sample in the cycle of a clear is the first sample of the new history. A capture write that meets BIST is lost, but W and V advance. A capture restart in the cycle that writes the last full word still writes it, with V = 0 and B = W + 1.

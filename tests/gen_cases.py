@@ -1082,7 +1082,60 @@ def park():
     sc.hyp_search()
     for path in (SAT, TER):
         sc.state(path)
+    search_commands_in_park(sc)
     return sc
+
+
+def search_commands_in_park(sc):
+    """Search commands in park, each acting at its one edge of the search clock, then an empty search while running."""
+    sc.ctrl(park=1)
+    sc.wr(SEARCH_COUNT, 0)
+    sc.commit(load=True, irq_clear=IRQ_SEARCH_DONE)
+    sc.special(SP_PARK_WAIT, 40)
+    sc.rd(IRQ_STATUS, 0, IRQ_SEARCH_DONE)
+
+    # an empty search ends at once, and nothing is left for a later edge
+    sc.commit(load=True, start=True)
+    for _ in range(2):
+        sc.rd(STATUS, 0x1, 0x3)
+        sc.rd(IRQ_STATUS, IRQ_SEARCH_DONE, IRQ_SEARCH_DONE)
+        sc.rd(SEARCH_CYCLES, 0, 0xFFFFFF)
+        sc.rd(SEARCH_DONE, 0, 0x3FFF)
+        sc.wait(200)
+
+    # a search with offsets waits for the unpark, and a stop in park ends it without the interrupt
+    sc.commit(irq_clear=IRQ_SEARCH_DONE)
+    replay(sc, 0, 20, 0)
+    sc.commit(load=True, start=True)
+    sc.wait(200)
+    sc.rd(STATUS, 0x3, 0x3)
+    sc.rd(SEARCH_DONE, 0, 0x3FFF)
+    sc.commit(stop=True)
+    sc.wait(200)
+    sc.rd(STATUS, 0x1, 0x3)
+    sc.rd(IRQ_STATUS, 0, IRQ_SEARCH_DONE)
+    sc.special(SP_UNPARK_BEGIN)
+    sc.ctrl(park=0)
+    sc.commit(load=True)
+    sc.special(SP_UNPARK_END)
+    sc.wait(400)
+    sc.rd(STATUS, 0x0, 0x3)
+    sc.rd(IRQ_STATUS, 0, IRQ_SEARCH_DONE)
+    sc.rd(SEARCH_CYCLES, 0, 0xFFFFFF)
+
+    # while running, an empty search clears the figures of the one before
+    sc.commit(start=True)
+    sc.search_wait()
+    sc.rd(SEARCH_CYCLES, 12 * 20, 0xFFFFFF)
+    sc.rd(SEARCH_DONE, 20, 0x3FFF)
+    sc.commit(irq_clear=IRQ_SEARCH_DONE)
+    sc.wr(SEARCH_COUNT, 0)
+    sc.commit(load=True, start=True)
+    sc.rd(STATUS, 0x0, 0x3)
+    sc.rd(IRQ_STATUS, IRQ_SEARCH_DONE, IRQ_SEARCH_DONE)
+    sc.rd(SEARCH_CYCLES, 0, 0xFFFFFF)
+    sc.rd(SEARCH_DONE, 0, 0x3FFF)
+    sc.cands([])
 
 
 def prefix_lists(sc, results, count):
