@@ -216,8 +216,17 @@ $(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# Sign-off of the rebuilt layout, then the project's own checks on the
+# netlist and typical parasitics that sign-off writes (the scripts'
+# defaults). Every step runs, and the target fails if any of them fails.
 signoff: $(RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/$(DESIGN).toml
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(PYTHON) scripts/four_state.py || status=1; \
+	$(PYTHON) scripts/scan_shift.py || status=1; \
+	$(PYTHON) scripts/idle_power.py --out $(IDLE_POWER_OUT) || status=1; \
+	[ $$status = 0 ] || echo "signoff: the sign-off run or one of the project's own checks failed"; \
+	exit $$status
 
 # Clock latency, skew and slew by clock group at the typical corner, on
 # the final database and its extracted parasitics

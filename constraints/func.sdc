@@ -9,7 +9,8 @@ source $constraints_dir/clocks.sdc
 set_case_analysis 0 [get_ports scan_en]
 # Functional mode: scan muxes on the resets and clock gates select function
 set_case_analysis 0 [get_ports scan_mode]
-# Functional mode: the SRAMs are on their functional ports
+# Functional mode: BIST is off. The rise and fall of bist_en are timed in
+# the bist mode.
 set_case_analysis 0 [get_ports bist_en]
 
 source $constraints_dir/ports.sdc

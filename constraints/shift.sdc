@@ -5,10 +5,11 @@ set constraints_dir [file dirname [file normalize [info script]]]
 
 source $constraints_dir/clocks.sdc
 
-# Shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode: resets come from the pins and the root clock gates are open
-set_case_analysis 1 [get_ports scan_mode]
+# scan_en and scan_mode are left free, so that their own paths (scan and
+# clock-gate test enables, reset bypass muxes, root gates and bank enables)
+# are timed here at the shift period, and capture and bist_en with them.
+# The tester holds scan_mode at 1 and toggles scan_en between shift and
+# capture.
 
 source $constraints_dir/ports.sdc
 source $constraints_dir/crossings.sdc

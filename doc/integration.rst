@@ -90,7 +90,7 @@ In ``scan_mode`` both resets come straight from the pins, bypassing the synchron
 Modes
 -----
 
-Three modes are set by static levels on three pins. The constraints hold them by case analysis, so each mode is timed only with its own levels. In shift ``bist_en`` is not constrained, and the chip should hold it at 0.
+Three modes are set by static levels on three pins. The functional constraints hold all three at 0 by case analysis, and the BIST constraints hold ``scan_en`` and ``scan_mode`` at 0. The shift constraints hold none, so shift, capture and the paths from ``scan_en`` and ``scan_mode`` are timed at 25 MHz. The BIST constraints leave ``bist_en`` free, so its path into the first stage is timed at ``acq_clk``. In shift the chip should hold ``bist_en`` at 0.
 
 ========  ===========  =============  ===========  =============================================================
 mode      ``scan_en``  ``scan_mode``  ``bist_en``  what runs
@@ -100,7 +100,7 @@ shift     1            1              0            scan shift, both clocks at 25
 bist      0            0              1            SRAM test through the macros' BIST ports at ``acq_clk``
 ========  ===========  =============  ===========  =============================================================
 
-In a normal chip these three pins are driven from the chip's test controller and held at 0. Scan capture (``scan_en`` at 0 with ``scan_mode`` at 1) has no constraint file of its own.
+In a normal chip these three pins are driven from the chip's test controller and held at 0. Scan capture (``scan_en`` at 0 with ``scan_mode`` at 1) has no constraint file of its own and is timed with shift.
 
 Port budgets
 ------------

@@ -248,7 +248,7 @@ holding flops (``hold_ctrl`` to ``hold_command``)         ``pclk``     ``acq_clk
 
 The interrupt status bits are independent, so two bits set in one ``acq_clk`` cycle can reach ``pclk`` one cycle apart. That is harmless because ``apb_irq`` is an OR of the masked bits.
 
-The crossing check of sign-off verifies the structure only, in ``func`` and ``bist``. It does not search ``shift``, where the resets bypass their synchronizers and only the chains shift. That each word stays stable while it is sampled follows from the handshakes. The testbench exercises it with commit and read traffic, including a reset of each domain alone in mid-transfer.
+The crossing check of sign-off verifies the structure only. In ``shift``, where the resets bypass their synchronizers, it takes ``scan_en`` as 0 and accepts the resets and ``scan_mode`` on their listed reason. That each word stays stable while it is sampled follows from the handshakes. The testbench exercises it with commit and read traffic, including a reset of each domain alone in mid-transfer.
 
 Corner cases
 ------------

@@ -63,6 +63,20 @@ scheme = "reset"
 from = ["acq_rst_n", "presetn"]
 reason = "Both resets assert asynchronously and are released through a two-flop synchronizer in their own domain (hopeite-acq specification, Configuration and resets)."
 
+# Shift mode leaves scan_mode free, so the crossing check may search it with
+# the resets taken from the pins
+[[crossing]]
+scheme = "other"
+from = ["acq_rst_n", "presetn"]
+modes = ["shift"]
+reason = "In scan_mode both resets reach the registers straight from their pins, bypassing the synchronizers, and the tester drives them (hopeite-acq specification, Configuration and resets)."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+modes = ["shift"]
+reason = "scan_mode is a static level that the tester sets before the first shift and keeps through shift and capture, and the functional and BIST modes hold it at 0 (hopeite-acq integration notes, Modes)."
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.hold_*"]

@@ -10,8 +10,9 @@ ECO_ROUNDS = 4
 # Clock buffers whose net reads more slew than this at the slow corner,
 # extracted, get the next size up (sign-off's limit is 150 ps at typical)
 ECO_CLOCK_SLEW_NS = 0.25
-# Inputs held constant in every mode, which need no buffer at their pin
-ECO_CONSTANT_INPUTS = scan_mode
+# Inputs held constant in every mode, which need no buffer at their pin.
+# There are none, since shift leaves scan_en and scan_mode free.
+ECO_CONSTANT_INPUTS =
 # Antenna rounds after each detailed route, each stopping once the check
 # is clean (the route stage has two: three nets were left in run r25)
 ECO_ANTENNA_ROUNDS = 4
