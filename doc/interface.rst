@@ -62,9 +62,9 @@ Registers in the ``pclk`` domain answer with no wait state. Reads of engine regi
 - the address is not in the map, or a read-only register is written;
 - a configuration register or ``COMMIT`` is written while ``COMMIT_STATUS.busy`` is 1;
 - ``COMMIT`` is written or an engine register is read while the engine is in reset (``COMMIT_STATUS.engine_reset`` is 1);
-- a hypothesis entry or the candidate list (0x200 to 0x3FF) is read while the engine is parked.
+- a hypothesis entry or the candidate list (0x200 to 0x3FF) is read while ``COMMIT_STATUS.parked`` is 1.
 
-A refused read returns 0.
+A read of 0x200 to 0x3FF that the engine serves while the gates close or are closed, before ``COMMIT_STATUS.parked`` rises, is refused with ``apb_pslverr`` after the read handshake. A refused read returns 0.
 
 SRAM BIST bus (south, ``acq_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -111,11 +111,12 @@ They reset with ``presetn`` and reach the engine only at a commit. Unused bits r
 address  name              fields                                                                                  reset
 =======  ================  ======================================================================================  ==============
 0x000    ``ID``            read only, 0x4841_4351                                                                  0x4841_4351
-0x004    ``CTRL``          [0] park, [1] sat_en, [2] ter_en, [3] capture, [4] ring_src (0 sat, 1 ter), [5] gcor_en,  0x0000_0001
-                           [6] trk_sat_en, [7] trk_ter_en, [8] ho_auto, [9] search_live, [10] search_src (0 sat, 1 ter)
+0x004    ``CTRL``          [0] park, [1] sat_en, [2] ter_en, [3] capture, [4] ring_src (0 sat, 1 ter),             0x0000_0001
+                           [5] gcor_en, [6] trk_sat_en, [7] trk_ter_en, [8] ho_auto, [9] search_live,
+                           [10] search_src (0 sat, 1 ter)
 0x008    ``GCOR_CFG``      [1:0] n (0: 1024, 1: 2048, 2 and 3: 4096), [3:2] g (0: N/32, 1: N/16, 2: N/8, 3: N/4)    0
 0x00C    ``SEARCH_FIRST``  [12:0] first replay offset                                                              0
-0x010    ``SEARCH_COUNT``  [13:0] number of offsets (0 ends the search at once)                                   0
+0x010    ``SEARCH_COUNT``  [13:0] number of offsets (0 ends the search at once)                                    0
 0x014    ``PEAK_THR``      [15:0] least energy that enters the candidate list                                      0
 0x018    ``UW0``           chips 0 to 15 (chip k in bits 2k+1:2k)                                                  0
 0x01C    ``UW1``           chips 16 to 31                                                                          0
@@ -124,7 +125,8 @@ address  name              fields                                               
 0x028    ``HYP_STEP0``     steps of hypotheses 0 to 3, 8 bits each                                                 0
 0x02C    ``HYP_STEP1``     hypotheses 4 to 7                                                                       0
 0x030    ``HYP_STEP2``     hypotheses 8 to 11                                                                      0
-0x034    ``TRK_SAT``       [5:0] tau, [31:16] freq (signed), loaded by ``COMMIT.trk_sat_load``                     0
+0x034    ``TRK_SAT``       [5:0] tau, [31:16] freq (signed), loaded from the configuration copy by                 0
+                           ``COMMIT.trk_sat_load``, so new values need the load bit in the same commit
 0x038    ``TRK_TER``       as ``TRK_SAT``                                                                          0
 0x03C    ``TRK_GAIN``      [3:0] kp, [7:4] ki, [15:8] dll_thr (unsigned)                                           0
 0x040    ``LOCK_THR``      [15:0] lock threshold on the metric                                                     0

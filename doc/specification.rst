@@ -79,7 +79,7 @@ Schedule
   Lane k (0 to 3) takes hypotheses 3k, 3k+1 and 3k+2 of every offset, in that order, with the four segments of a hypothesis in consecutive cycles. All four lanes work on the same offset, so an offset takes 12 cycles when nothing is inserted. A tracking cycle (below) is inserted only between two hypotheses, that is before a segment 0, and stops all four lanes for that cycle. In replay a new offset starts in the cycle after the last segment of the previous one, so the figure ``search_offset_cycles`` is exactly 12. In live search an offset waits for its sample.
 
 Candidate list
-  Results are kept in a list of 16 candidates, each holding the energy (16 bits, unsigned), the offset (13 bits) and the hypothesis (4 bits). A result enters only if its energy is at least ``PEAK_THR``. The list is ordered by the 33-bit key {energy, ~offset, ~hypothesis}, largest first, so that among equal energies the smaller offset and then the smaller hypothesis come first. Keys are unique within a search, so the list after a search does not depend on the order in which results arrive. A result enters when the list has fewer than 16 entries or its key is larger than the last entry's key, which then drops out. The start command empties the list.
+  Results are kept in a list of 16 candidates, each holding the energy (16 bits, unsigned), the offset (13 bits) and the hypothesis (4 bits). A result enters only if its energy is at least ``PEAK_THR``. The list is ordered by the 33-bit key {energy, ~offset, ~hypothesis}, largest first, so that among equal energies the smaller offset and then the smaller hypothesis come first. Keys are unique in a search of at most 8192 offsets, so the list after a search does not depend on the order in which results arrive. A longer live search can hold two entries with one key. A result enters when the list has fewer than 16 entries or its key is larger than the last entry's key, which then drops out. The start command empties the list.
 
   The freeze command copies the whole list, with its entry count, into a second list that software reads, and sets the interrupt bit ``freeze_done``. The copy holds every result entered before the cycle in which the freeze acts. The copy changes only at the next freeze, so two reads of one candidate never mix two candidates.
 
@@ -108,7 +108,7 @@ ended             1       the previous update ended a symbol
 
 The load command for a path (``COMMIT.trk_sat_load`` or ``trk_ter_load``) sets tau and freq from ``TRK_SAT`` (or ``TRK_TER``) and clears phase, dll, lock_count, lock, metric and ended. The frequency step e * 2^ki is applied at full width before saturation, and the dll threshold is compared at full width, so a threshold above 127 never moves tau. The handover comparison of metrics is made at 17 bits, without wrap. An ``acq_rst_n`` reset clears all of them.
 
-Let n be the index of the accepted sample in its stream, counted from 0 after ``acq_rst_n``, and x(m) the stream's samples, with x(m) = 0 for m < 0. The update for sample n works on the prompt window x(n-16) to x(n-1), whose newest chip phase is c = (n - 1 - tau) mod 64. The chips are r(k') with k' = (c - 15 + k) mod 64 for k = 0 to 15.
+Let n be the index of the accepted sample in its stream, counted from 0 after ``acq_rst_n``, and x(m) the stream's samples, with x(m) = 0 for m < 0. The update for sample n works on the prompt window x(n-16) to x(n-1), whose newest chip phase is c = (n - 1 - tau) mod 64. The chips are r(k') with k' = (c - 15 + k) mod 64 for k = 0 to 15, from the unique word of the configuration copy, not the one a running search latched.
 
 1. Early and late samples are the sums of adjacent samples, 9 bits per component::
 
@@ -159,7 +159,7 @@ The ring holds 2048 words of 64 bits, 8192 samples. A word holds four consecutiv
 
 Capture writes the stream that ``CTRL.ring_src`` selects while ``CTRL.capture`` is 1. Samples are packed four to a word and each full word is written at the write pointer W, which then advances modulo 2048. The ring counts its valid words V up to 2048. The base word B = (W - V) mod 2048 is the oldest valid word.
 
-Capture restarts, which clears V and the packer, when capture is turned on, when ``ring_src`` changes while capture is on, and when the engine leaves park with capture on. W keeps its value. A partial word is dropped.
+Capture restarts, which clears V and the packer, when capture is turned on, when ``ring_src`` changes while capture is on, and when the engine leaves park with capture on. W keeps its value. A partial word is dropped. A restart asked for in park acts when the engine leaves park.
 
 Requests on the banks
   In one cycle at most one bank access takes place. The arbiter grants in this order: capture write, guard correlator read, replay read. A request that loses waits and is granted in a later cycle, and the capture write never waits. The arbiter decides and drives the bank enables in the same cycle. Read data reaches the requesting unit three cycles after the grant, through the bank's capture register and the bank select register.
@@ -205,7 +205,7 @@ BIST and park
   The first stage of ``bist_en`` is on the free-running clock and holds the ring's root gate open from its rise until the exit sequence has ended, whatever the park state.
 
 Reads in park
-  Registers held in plain flops stay readable. Reads that need a clocked read port (hypothesis entries and the frozen candidate list) are answered at once with ``apb_pslverr`` while the search group is stopped.
+  Registers held in plain flops stay readable. Reads that need a clocked read port (hypothesis entries and the frozen candidate list) are refused with ``apb_pslverr`` in the access cycle while ``COMMIT_STATUS.parked`` is 1, and after the read handshake if the engine serves them while the gates close or are closed, before that flag rises.
 
 After ``acq_rst_n`` the engine is parked.
 
@@ -222,7 +222,7 @@ Each reset is synchronized into the other domain, both on assertion and release,
 reset                effect
 ===================  ===================================================================================
 ``presetn`` alone    Clears the APB registers and both sides of both handshakes. A commit in flight is dropped, so the engine keeps its configuration copy and runs on. A read in flight is dropped. The interrupt mask clears, so ``apb_irq`` falls.
-``acq_rst_n`` alone  Clears the engine: configuration copy to reset values (parked), tracking, search, ring pointers, guard correlator, interrupt status, and both sides of both handshakes. The APB registers keep their values. While it is asserted, and until its release has been synchronized into ``pclk``, ``COMMIT`` writes and reads of engine registers are refused with ``apb_pslverr``, and both ``ready`` outputs are 0.
+``acq_rst_n`` alone  Clears the engine: configuration copy to reset values (parked), tracking, search, hypothesis file (every entry reads 0), ring pointers, guard correlator, interrupt status, and both sides of both handshakes. The APB registers keep their values. While it is asserted, and until its release has been synchronized into ``pclk``, ``COMMIT`` writes and reads of engine registers are refused with ``apb_pslverr``, and both ``ready`` outputs are 0.
 ===================  ===================================================================================
 
 The ``acq_rst_n`` synchronizer has two stages, and every unit leaves reset at the same edge, the second after ``acq_rst_n`` rises.
@@ -256,13 +256,13 @@ Corner cases
 These rules complete the sections above where two events meet. The testbench checks the ones that a port or register can show.
 
 Search
-  A live search takes the samples accepted at or after the edge at which the start command acts. ``SEARCH_DONE`` counts the offsets whose last segment has been issued, and ``SEARCH_CYCLES`` does not count while the engine is parked. A ``SEARCH_COUNT`` of 0 ends the search at once with the interrupt and leaves ``SEARCH_CYCLES`` at 0. A stop keeps the list as it stands, drops later results, and clears ``search_busy`` without the interrupt. ``search_busy`` falls, and ``search_done`` is set, one edge after the last insert. A start and a freeze in one commit act in that order, so the copy is empty. A candidate place beyond the count reads 0 in both words. The first live offset after leaving park mixes samples from before and after park.
+  A live search takes the samples accepted at or after the edge at which the start command acts. ``SEARCH_DONE`` counts the offsets whose last segment has been issued, and ``SEARCH_CYCLES`` stops only while the search group's clock is stopped, so the cycles before the gates close and after they open are counted. A ``SEARCH_COUNT`` of 0 ends the search at once with the interrupt and leaves ``SEARCH_CYCLES`` at 0. A stop keeps the list as it stands, drops later results, and clears ``search_busy`` without the interrupt. ``search_busy`` falls, and ``search_done`` is set, one edge after the last insert. A start and a freeze in one commit act in that order, so the copy is empty. A candidate place beyond the count reads 0 in both words. The first live offset after leaving park mixes samples from before and after park.
 
 Commands in park
   A commit while the engine is parked still acts. Each command opens its group's root gate for one edge, so tracking loads, handover requests and the search start, stop and freeze act in park. An interrupt pulse from a stopped group is counted only in the cycle after that group's clock edge.
 
 Ring and guard correlator
-  A change of N, G or ``ring_src`` clears the correlator even while it or capture is off. Changing ``GCOR_CFG.n`` between 2 and 3 (both 4096) is not a change. A ring sample in the cycle of a clear is the first sample of the new history. A capture write that meets BIST is lost, but W and V advance. A capture restart in the cycle that writes the last full word still writes it, with V = 0 and B = W + 1.
+  A change of N, G or ``ring_src`` clears the correlator even while it or capture is off. Committed in park, the clear acts when the engine leaves park. Changing ``GCOR_CFG.n`` between 2 and 3 (both 4096) is not a change. A ring sample in the cycle of a clear is the first sample of the new history. A capture write that meets BIST is lost, but W and V advance. A capture restart in the cycle that writes the last full word still writes it, with V = 0 and B = W + 1.
 
 Park
   A park commit always completes. If the unpark is committed while the engine drains, the gates close for at least one cycle and a normal unpark follows.
