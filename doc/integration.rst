@@ -76,7 +76,7 @@ Resets
 
 ``acq_rst_n`` and ``presetn`` are active low. Each is asserted asynchronously and released through a two-flop synchronizer in its own clock domain, so the chip may release them at any time and in either order. Every ``acq_clk`` unit leaves reset at the second ``acq_clk`` edge after ``acq_rst_n`` rises.
 
-A reset of one domain alone is safe (hopeite-acq specification, Configuration and resets). ``presetn`` alone clears the APB registers and the handshakes, and the engine keeps running on its configuration copy. ``acq_rst_n`` alone clears the engine and leaves it parked, and the APB registers keep their values. While the engine is in reset and until its release has reached ``pclk``, both ``ready`` outputs are 0 and ``COMMIT`` writes and engine register reads are refused with ``apb_pslverr``.
+A reset of one domain alone is safe (hopeite-acq specification, Configuration and resets). ``presetn`` alone clears the APB registers and the handshakes, and the engine keeps running on its configuration copy. ``acq_rst_n`` alone clears the engine and leaves it parked, and the APB registers keep their values. While the engine is in reset and until its release has reached ``pclk``, both ``ready`` outputs are 0 and ``COMMIT`` writes and engine register reads are refused with ``apb_pslverr``. They are also refused after ``presetn`` until the engine has answered it. Each domain waits for the other's answer after its own reset, so both clocks must run, while a domain held in reset answers at once. A reset pulse of any width reaches the other domain.
 
 A typical power-up sequence is:
 

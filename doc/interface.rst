@@ -61,7 +61,7 @@ Registers in the ``pclk`` domain answer with no wait state. Reads of engine regi
 
 - the address is not in the map, or a read-only register is written;
 - a configuration register or ``COMMIT`` is written while ``COMMIT_STATUS.busy`` is 1;
-- ``COMMIT`` is written or an engine register is read while the engine is in reset (``COMMIT_STATUS.engine_reset`` is 1);
+- ``COMMIT`` is written or an engine register is read while ``COMMIT_STATUS.engine_reset`` is 1, that is while the engine is in reset or a reset of either domain has not yet been answered by the other;
 - a hypothesis entry or the candidate list (0x200 to 0x3FF) is read while the engine is parked.
 
 A refused read returns 0.
@@ -141,8 +141,8 @@ address  name                 fields
 0x050    ``COMMIT``           write only. [0] load (copy the configuration), [1] search_start, [2] search_stop, [3] freeze,
                               [4] ho_request, [5] ho_target (0 sat, 1 ter), [6] trk_sat_load, [7] trk_ter_load,
                               [13:8] irq_clear (one bit per ``IRQ_STATUS`` bit). Reads 0.
-0x054    ``COMMIT_STATUS``    read only. [0] busy (a commit is in flight), [1] engine_reset (``acq_rst_n`` asserted or not yet
-                              released in ``pclk``), [2] parked (``STATUS.parked`` synchronized)
+0x054    ``COMMIT_STATUS``    read only. [0] busy (a commit is in flight), [1] engine_reset (``acq_rst_n`` asserted, or a reset of
+                              either domain not yet answered by the other), [2] parked (``STATUS.parked`` synchronized)
 =======  ===================  ===============================================================================================
 
 A commit's commands act in the cycle the configuration copy is loaded, after the new values are in place, in this order: trk loads, search_stop, search_start, freeze, ho_request, irq_clear. Without bit 0 the configuration copy is kept and only the commands act. A search_start with search_stop in the same commit starts the search.
@@ -197,5 +197,6 @@ two handover requests before a symbol end              the later one stands
 park during a search                                   the search pauses after the current offset and goes on after unpark
 park with a strobe asserted                            the gates close only after every strobe output has fallen
 BIST while parked                                      the ring's clock runs while any ``bist_en`` stage is 1
-reset of one domain during a commit or read            the transfer is dropped on both sides; a read in flight ends with ``apb_pslverr``
+``acq_rst_n`` during a commit or read                  a commit that the engine has not loaded is dropped on both sides; a read ends with ``apb_pslverr``, unless the engine answered it before the reset, and then it may end with that answer
+``presetn`` during a commit or read                    the transfer ends with the reset; a commit or read that the engine has not taken is dropped, and one that it has taken completes in the engine alone
 =====================================================  ===================================================================================================

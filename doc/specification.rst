@@ -216,13 +216,13 @@ Software writes the configuration registers in the ``pclk`` domain and then writ
 
 Reads of engine registers use a second four-phase handshake. The ``pclk`` side holds the address, and the engine side returns the data and an error flag.
 
-Each reset is synchronized into the other domain, both on assertion and release, and there clears the handshake state of that side. So a reset of one domain alone never creates a commit and never leaves a read waiting.
+Each side tells the other that it is out of reset with a level flag, ``apb_alive`` from the ``pclk`` side and ``engine_alive`` from the engine. Each side answers the other's flag with a registered copy of its own synchronized view of it (``engine_alive_seen`` and ``apb_alive_seen``), and lowers that answer at the edge at which it drops its own half of both handshakes (the requests on the ``pclk`` side, the acknowledges on the engine side). A reset drops its side's flag at once, and the flag rises again only after the answer has been seen low. So a reset of any width reaches the other domain and clears the handshake state there. Each receiver that a side waits on resets to the value that holds the side back, so no side takes a synchronizer's reset value for a sample of the other domain. A reset of one domain alone therefore never creates a commit and never leaves a read waiting.
 
 ===================  ===================================================================================
 reset                effect
 ===================  ===================================================================================
-``presetn`` alone    Clears the APB registers and both sides of both handshakes. A commit in flight is dropped, so the engine keeps its configuration copy and runs on. A read in flight is dropped. The interrupt mask clears, so ``apb_irq`` falls.
-``acq_rst_n`` alone  Clears the engine: configuration copy to reset values (parked), tracking, search, ring pointers, guard correlator, interrupt status, and both sides of both handshakes. The APB registers keep their values. While it is asserted, and until its release has been synchronized into ``pclk``, ``COMMIT`` writes and reads of engine registers are refused with ``apb_pslverr``, and both ``ready`` outputs are 0.
+``presetn`` alone    Clears the APB registers and both sides of both handshakes. A commit in flight is dropped, so the engine keeps its configuration copy and runs on. A read in flight is dropped. The interrupt mask clears, so ``apb_irq`` falls. ``COMMIT`` writes and reads of engine registers are refused until the engine has answered the reset.
+``acq_rst_n`` alone  Clears the engine: configuration copy to reset values (parked), tracking, search, ring pointers, guard correlator, interrupt status, and both sides of both handshakes. The APB registers keep their values. While it is asserted, and until ``engine_alive`` has risen after the ``pclk`` side's answer and been synchronized into ``pclk``, ``COMMIT`` writes and reads of engine registers are refused with ``apb_pslverr``, and both ``ready`` outputs are 0.
 ===================  ===================================================================================
 
 The ``acq_rst_n`` synchronizer has two stages, and every unit leaves reset at the same edge, the second after ``acq_rst_n`` rises.
@@ -232,13 +232,15 @@ In ``scan_mode`` the resets come straight from the pins, bypassing the synchroni
 Clock-domain crossings
 ----------------------
 
-``acq_clk`` and ``pclk`` are asynchronous, and ``u_apb_regs`` and ``u_apb_engine`` meet only at the signals below. Every flag is a level and is taken by a two-flop synchronizer (``acq_sync2``) in the receiving domain. Every word is held by its sender while the flag that goes with it is up, and the receiver loads it only in a cycle enabled by its own synchronized copy of that flag. The constraints bound each crossing to 7.07 ns (one ``acq_clk`` period less its setup uncertainty), so a held word has settled before its flag has passed the second synchronizer stage.
+``acq_clk`` and ``pclk`` are asynchronous, and ``u_apb_regs`` and ``u_apb_engine`` meet only at the signals below. Every flag is a level and is taken by a two-flop synchronizer (``acq_sync2``) in the receiving domain. Every word is held by its sender while the flag that goes with it is up, and the receiver loads it only in a cycle enabled by its own synchronized copy of that flag. The words have no reset, because a receiver can still act on a flag that it synchronized before the sender's reset. The constraints bound each crossing to 7.07 ns (one ``acq_clk`` period less its setup uncertainty), so a held word has settled before its flag has passed the second synchronizer stage.
 
 ========================================================  ===========  ===========  ==============================================================
 signal                                                    from         to           scheme
 ========================================================  ===========  ===========  ==============================================================
 ``commit_req``, ``read_req``, ``apb_alive``               ``pclk``     ``acq_clk``  synchronizer
+``engine_alive_seen``                                     ``pclk``     ``acq_clk``  synchronizer
 ``commit_ack``, ``read_ack``, ``engine_alive``            ``acq_clk``  ``pclk``     synchronizer
+``apb_alive_seen``                                        ``acq_clk``  ``pclk``     synchronizer
 ``parked``, ``irq_status`` [5:0]                          ``acq_clk``  ``pclk``     synchronizer, one per bit
 holding flops (``hold_ctrl`` to ``hold_command``)         ``pclk``     ``acq_clk``  held, loaded on the synchronized ``commit_req``
 ``read_word`` [9:0]                                       ``pclk``     ``acq_clk``  held, taken on the synchronized ``read_req``
@@ -271,7 +273,7 @@ Tracking
   The interrupt bit ``<path>_lock_change`` is set on any change of the lock flag, from a symbol update, from leaving park or from a load. ``trk_<path>_lock`` follows the flag only with ``sym`` and when the engine leaves park, so a load does not change the output. ``sym`` and ``ho_valid`` rise two cycles after the update's phase step. A software request that arrives in the cycle in which a pending one is issued stays pending. A load that acts one cycle before an update's discriminator step drops that step.
 
 Resets and the APB
-  ``presetn`` alone during a commit drops it if the engine has not yet seen the request, and otherwise the engine applies it in full from the holding flops. The same holds for a read. ``COMMIT_STATUS.engine_reset`` stays 1 for two or three ``pclk`` cycles after the ``acq_rst_n`` release has been synchronized, until the engine side has seen both requests low. After ``presetn`` the ``pclk`` side takes the engine as running. A write to ``IRQ_MASK`` while a commit is busy is refused like any configuration write. An unaligned address is not in the map. A read of ``COMMIT`` returns 0 without error. Reads of 0x200 to 0x3FF in park, ``CAND_COUNT`` included, are refused by the synchronized ``parked`` flag. An access phase that arrives without its setup phase gets one wait state.
+  ``presetn`` alone during a commit drops it if the engine has not yet seen the request, and otherwise the engine applies it in full from the holding flops. The same holds for a read. After a reset of either domain, ``COMMIT_STATUS.engine_reset`` reads 1 until both flags have been answered and seen high again. After ``acq_rst_n`` this lasts at least three ``pclk`` edges, even for a pulse much shorter than a ``pclk`` period, and ends about three ``pclk`` cycles after the engine's release. After ``presetn`` it reads 1 from the first access and for at least the first three ``pclk`` cycles after the slave leaves reset, also while the engine runs, and ``parked`` reads 1 until its synchronizer holds a sample. A read that the engine answered before ``acq_rst_n`` may end with that answer instead of ``apb_pslverr``, because the answer is held through the reset. Two resets of one domain closer together than the round trip of its flag (about four ``pclk`` cycles) can look like one to the other side, and a commit or read made between them then counts as made after the second. A write to ``IRQ_MASK`` while a commit is busy is refused like any configuration write. An unaligned address is not in the map. A read of ``COMMIT`` returns 0 without error. Reads of 0x200 to 0x3FF in park, ``CAND_COUNT`` included, are refused by the synchronized ``parked`` flag. An access phase that arrives without its setup phase gets one wait state.
 
 Unit boundaries
 ---------------

@@ -50,12 +50,12 @@ reason = "scan flops replace the flops and the clock gates' test enables join sc
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.commit_req", "u_apb_regs.read_req", "u_apb_regs.apb_alive"]
+from = ["u_apb_regs.commit_req", "u_apb_regs.read_req", "u_apb_regs.apb_alive", "u_apb_regs.engine_alive_seen"]
 reason = "Level flags of the pclk side, each taken by a two-flop synchronizer on acq_clk (hopeite-acq specification, Clock-domain crossings)."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_engine.commit_ack", "u_apb_engine.read_ack", "u_apb_engine.engine_alive", "u_apb_engine.irq_status", "u_clk.parked"]
+from = ["u_apb_engine.commit_ack", "u_apb_engine.read_ack", "u_apb_engine.engine_alive", "u_apb_engine.apb_alive_seen", "u_apb_engine.irq_status", "u_clk.parked"]
 reason = "Level flags of the engine, each bit taken by a two-flop synchronizer on pclk (hopeite-acq specification, Clock-domain crossings)."
 
 [[crossing]]
