@@ -41,7 +41,7 @@ port                                      dir  description
 ``ho_valid``                              out  one-cycle handover command
 ``ho_path``                               out  target path: 0 satellite, 1 terrestrial; valid with ``ho_valid``, held after
 ``ho_seq`` [7:0]                          out  sequence number of the command, 1 for the first; held after
-``trk_sat_sym``, ``trk_ter_sym``          out  one-cycle symbol strobe, after the update of the sample with chip phase 63
+``trk_sat_sym``, ``trk_ter_sym``          out  one-cycle symbol strobe, after the update of the sample with chip phase 63, unless a load drops that update
 ``trk_sat_timing`` [5:0] (and ``ter``)    out  tau after the symbol update; changes only with ``sym``
 ``trk_sat_freq`` [15:0]                   out  freq after the symbol update, signed; changes only with ``sym``
 ``trk_sat_metric`` [15:0]                 out  metric of the symbol; changes only with ``sym``
@@ -187,6 +187,7 @@ hypothesis entry read in the cycle it is written       the read port returns the
 two lanes on one entry                                 cannot happen: each entry has one writing lane
 tracking request while a hypothesis is in flight       waits for the hypothesis boundary (at most 3 cycles), then takes one cycle of all lanes
 satellite and terrestrial requests in one cycle        issued together in one cycle on lanes 0 and 1 (satellite) and 2 and 3 (terrestrial)
+tracking load against an update of its path            the update is made from the loaded state, dropped after its entries, or complete before the load, by the edge at which the load acts (specification, Corner cases, Tracking)
 APB configuration write during a search                changes only the ``pclk`` register; the engine sees it at the next commit
 commit during a search                                 the running search is unchanged: the start command latches every search field (``CTRL.search_live``, ``search_src``, ``SEARCH_*``, ``PEAK_THR``, ``UW*``, ``HYP_STEP*``)
 search_start during a search                           restarts from ``SEARCH_FIRST`` with an empty list

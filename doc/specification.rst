@@ -135,7 +135,7 @@ Let n be the index of the accepted sample in its stream, counted from 0 after ``
 Every update, symbol end or not, asserts ``trk_<path>_upd`` for one cycle, exactly one edge after the edge that writes its entries, with ``trk_<path>_phase`` = the phasor index that the update used (phase[15:8] before step 3). The outputs are described in the interface description.
 
 Latency
-  We count from the ``acq_clk`` edge that accepts a sample (``valid`` and ``ready`` both 1) to the edge that writes its tracking entries. The limit is 10 edges. The worst case is 9, for a request that arrives just after a hypothesis started: input register 1, live window 2, the scheduler's decision at the next hypothesis boundary registered at 5, issue 6, correlate 7, rotate with the entry read beside it 8, add and write 9. The discriminator then steps phase, freq and tau within the sample period, so the next sample of the path is issued with them. Because ``trk_<path>_upd`` rises exactly one edge after the write, the testbench measures the latency as the edge that raises ``trk_<path>_upd``, less one, less the accepting edge.
+  We count from the ``acq_clk`` edge that accepts a sample (``valid`` and ``ready`` both 1) to the edge that writes its tracking entries. The limit is 10 edges. The worst case is 9, for a request that arrives just after a hypothesis started: input register 1, live window 2, the scheduler's decision at the next hypothesis boundary registered at 5, issue 6, correlate 7, rotate with the entry read beside it 8, add and write 9. The discriminator then steps phase, freq and tau no later than the edge that accepts the path's next sample, and that sample's chip slice and phasor index are taken at the edge after it. Because ``trk_<path>_upd`` rises exactly one edge after the write, the testbench measures the latency as the edge that raises ``trk_<path>_upd``, less one, less the accepting edge.
 
 Order of the paths
   Updates of the two paths are processed in the order their samples were accepted. Samples accepted in the same cycle are processed satellite first.
@@ -268,7 +268,9 @@ Park
   A park commit always completes. If the unpark is committed while the engine drains, the gates close for at least one cycle and a normal unpark follows.
 
 Tracking
-  The interrupt bit ``<path>_lock_change`` is set on any change of the lock flag, from a symbol update, from leaving park or from a load. ``trk_<path>_lock`` follows the flag only with ``sym`` and when the engine leaves park, so a load does not change the output. ``sym`` and ``ho_valid`` rise two cycles after the update's phase step. A software request that arrives in the cycle in which a pending one is issued stays pending. A load that acts one cycle before an update's discriminator step drops that step.
+  The interrupt bit ``<path>_lock_change`` is set on any change of the lock flag, from a symbol update, from leaving park or from a load. ``trk_<path>_lock`` follows the flag only with ``sym`` and when the engine leaves park, so a load does not change the output. ``sym`` and ``ho_valid`` rise two cycles after the update's phase step. A software request that arrives in the cycle in which a pending one is issued stays pending.
+
+  A load acts at the edge at which its path's state takes the loaded values. It drops every update of that path whose sample was accepted before that edge and whose discriminator step comes no more than one edge before it, and a dropped update keeps its entries and its ``trk_<path>_upd``, both from the state before the load, but makes no step and ends no symbol, so it raises no ``trk_<path>_sym``, leaves timing, freq, metric and lock at the ports unchanged, and takes no handover decision. A load at or before the accepting edge makes the update wholly from the loaded state, and a load two or more edges after the step finds the update complete, strobe and handover decision included, and replaces its results. A pending handover request therefore waits for the path's next symbol end that is not dropped. With no search running, a symbol end accepted at edge A writes its entries at A+6 and steps at A+10, so loads that act at A+1 to A+11 drop it.
 
 Resets and the APB
   ``presetn`` alone during a commit drops it if the engine has not yet seen the request, and otherwise the engine applies it in full from the holding flops. The same holds for a read. ``COMMIT_STATUS.engine_reset`` stays 1 for two or three ``pclk`` cycles after the ``acq_rst_n`` release has been synchronized, until the engine side has seen both requests low. After ``presetn`` the ``pclk`` side takes the engine as running. A write to ``IRQ_MASK`` while a commit is busy is refused like any configuration write. An unaligned address is not in the map. A read of ``COMMIT`` returns 0 without error. Reads of 0x200 to 0x3FF in park, ``CAND_COUNT`` included, are refused by the synchronized ``parked`` flag. An access phase that arrives without its setup phase gets one wait state.

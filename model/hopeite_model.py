@@ -713,10 +713,15 @@ class Engine:
         for state in self.states:
             state.lock = 0
 
-    def update(self, path, samples, n):
-        """path: SAT or TER; samples: that path's stream; n: sample index. Returns (TrackUpdate, TrackSymbol or None, Handover or None)."""
+    def update(self, path, samples, n, dropped=False):
+        """path: SAT or TER; samples: that path's stream; n: sample index; dropped: a load of the path meets this update in flight, so the update writes its entries and changes no state. Returns (TrackUpdate, TrackSymbol or None, Handover or None)."""
         path = _path(path)
-        update, symbol = track_update(self.states[path], samples, n, self.config, path)
+        state = TrackState(**vars(self.states[path])) if dropped else self.states[path]
+        update, symbol = track_update(state, samples, n, self.config, path)
+        if dropped:
+            update.symbol_end = False
+            update.state = TrackState(**vars(self.states[path]))
+            symbol = None
         self.updates[path].append(update)
         command = None
         if symbol:

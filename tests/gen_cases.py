@@ -2,6 +2,7 @@
 """Writes the stimulus and expected results of every testbench run into tests/cases/."""
 
 import cmath
+import copy
 import math
 import pathlib
 import random
@@ -326,7 +327,8 @@ class Scenario:
         self.chunk(**kwargs)
         self.chunk_end(drain)
 
-    def accept(self, path, x):
+    def accept(self, path, x, dropped=False):
+        """dropped: a tracking load of the path meets this sample's update in flight."""
         enabled = self.cfg_bit("sat_en" if path == SAT else "ter_en")
         assert enabled, "samples offered to a disabled stream"
         n = len(self.stream[path])
@@ -339,7 +341,7 @@ class Scenario:
                     self.irq |= IRQ_GCOR_BLOCK
         if self.cfg_bit("trk_sat_en" if path == SAT else "trk_ter_en"):
             lock = self.engine.states[path].lock
-            update, symbol, command = self.engine.update(path, self.stream[path], n)
+            update, symbol, command = self.engine.update(path, self.stream[path], n, dropped)
             if symbol and symbol.lock != lock:
                 self.irq |= IRQ_LOCK_CHANGE[path]
             self.last_update[path] = update
@@ -1424,7 +1426,100 @@ def early_late():
     for path in (SAT, TER):
         sc.state(path)
         sc.hyp_track(path)
+
+    orders = load_sweep(sc)
+    print(f"early_late   load edges A+0 to A+13 against a symbol end: {' '.join(orders)}")
     return sc
+
+
+def next_symbol_end(sc, path):
+    """Index of the next sample whose update ends a symbol, while tau stays as it is."""
+    state = sc.engine.states[path]
+    n = len(sc.stream[path]) + state.ended
+    return n + (state.tau - n) % 64
+
+
+ORDERS = ("after", "dropped", "before")
+
+
+def order_outcome(engine, samples, n, order, tau, freq):
+    """What the bench compares of update n and the four updates after it when a load of the
+    terrestrial path, with a handover request for it, meets update n in the given order: wholly
+    after the load, dropped, or wholly before it."""
+    probe = copy.copy(engine)
+    probe.states = [hm.TrackState(**vars(state)) for state in engine.states]
+    probe.updates, probe.symbols, probe.handovers = [[], []], [[], []], []
+    seen = []
+    for m in range(n, n + 5):
+        if m == n and order == "after":
+            probe.load(TER, tau, freq)
+            probe.request(TER)
+        update, symbol, command = probe.update(TER, samples, m, dropped=m == n and order == "dropped")
+        if m == n and order != "after":
+            probe.load(TER, tau, freq)
+            probe.request(TER)
+        seen.append((update.phasor, symbol and (symbol.tau, symbol.freq, symbol.metric, symbol.lock),
+                     command and command.seq))
+        if m in (n, n + 4):
+            seen.append(hm.state_registers(probe.states[TER]))
+        if m == n:
+            seen.append((update.early, update.late))
+    return seen
+
+
+def load_sweep(sc):
+    """A tracking load of the terrestrial path swept over every edge of an update that ends a
+    symbol, with the path tracked on its pilot and locked, as in the specification's corner case.
+    The load comes with a handover request for the path. It acts at edge A + k, one edge after
+    the configuration copy is loaded, where A accepts the sample. With no search running the
+    update writes its entries at A + 6 and steps at A + 10, so the rule of the specification,
+    Corner cases, Tracking, puts the update wholly after the load for k = 0, drops it for k = 1
+    to 11, and puts it wholly before the load from k = 12 on. Returns those orders."""
+    chips = random_chips(126)
+    source = Source(127, chips, 11, rate_for_step(8), 50, 4, 0.3)
+    sc.source(TER, source)
+    sc.uw(chips)
+    sc.gain(6, 1, 1)
+    sc.ctrl(trk_sat_en=0, trk_ter_en=1)
+    sc.commit(load=True)
+    orders = []
+    for k in range(14):
+        # on the pilot, and locked at the third symbol end after the load
+        tau = source.tau(len(sc.stream[TER]))
+        sc.trk(TER, tau, source.freq())
+        sc.commit(load=True, loads=(TER,))
+        for _ in range(2):
+            sc.stream_samples(ter=next_symbol_end(sc, TER) - len(sc.stream[TER]) + 1)
+        end = next_symbol_end(sc, TER)
+        sc.stream_samples(ter=end - 1 - len(sc.stream[TER]))
+
+        # the sample before the symbol end, then the symbol end against the timed load
+        load = ((tau + 30 + k) % 64, source.freq() + 300 - 50 * k)
+        sc.trk(TER, *load)
+        held = sc.chunk(ter=2, held=1)
+        sc.special(SP_COMMIT_AT, TER, 1 - k, commit_word(load=True, loads=(TER,), request=TER))
+        sc.chunk_end()
+        (_, x), = held
+
+        # each order must show at the ports or in the registers read
+        ahead = copy.deepcopy(source)
+        samples = sc.stream[TER] + [x] + [ahead.next() for _ in range(4)]
+        outcomes = [order_outcome(sc.engine, samples, end, other, *load) for other in ORDERS]
+        assert all(outcomes[a] != outcomes[b] for a, b in ((0, 1), (0, 2), (1, 2))), f"orders alike for k = {k}"
+
+        order = ORDERS[0] if k < 1 else ORDERS[1] if k <= 11 else ORDERS[2]
+        if order == "after":
+            sc.apply_commit(load=True, loads=(TER,), request=TER)
+        sc.accept(TER, x, dropped=order == "dropped")
+        if order != "after":
+            sc.apply_commit(load=True, loads=(TER,), request=TER)
+        sc.hyp_track(TER)
+        sc.state(TER)
+        sc.stream_samples(ter=4)
+        sc.trk_end()
+        sc.state(TER)
+        orders.append(order)
+    return orders
 
 
 RUNS = (workload, live_search, gcor, handover, bist, reset_acq, reset_apb, clip_case, park, regs, latency, early_late)

@@ -480,6 +480,20 @@ def test_handover():
     second = next(p for p in sat_ends if p >= 300)
     check("request replaced and active target", [(h.path, h.seq, h.position) for h in run.handovers] == [(model.SAT, 1, first), (model.SAT, 2, second)], str(run.handovers))
 
+    # a symbol end dropped by a load in flight writes its entries and changes nothing else
+    engines = [model.Engine(config), model.Engine(config)]
+    for engine in engines:
+        engine.load(model.TER, 40, 0)
+        for n in range(40):
+            engine.update(model.TER, ter, n)
+        engine.request(model.TER)
+    before = model.TrackState(**vars(engines[1].states[model.TER]))
+    kept = engines[0].update(model.TER, ter, 40)
+    dropped = engines[1].update(model.TER, ter, 40, dropped=True)
+    check("dropped update entries", (dropped[0].early, dropped[0].late, dropped[0].phasor) == (kept[0].early, kept[0].late, kept[0].phasor))
+    check("dropped update state", engines[1].states[model.TER] == before and kept[1] is not None and kept[2] is not None, str(engines[1].states[model.TER]))
+    check("dropped update strobe", dropped[1] is None and dropped[2] is None and engines[1].pending == model.TER)
+
     same = model.merge_order([(5, 0), (20, 1)], [(5, 0), (12, 1)])
     check("same cycle order", same == [(model.SAT, 0), (model.TER, 0), (model.TER, 1), (model.SAT, 1)])
 
