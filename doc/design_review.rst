@@ -8,15 +8,15 @@ case              severity  failing case                                        
 ================  ========  ==========================================================================================  ==========================================================================================  =================================================
 DR-1              high      A sample of -128 - 128j against the chip -1 - j gives +256 per term and +4096 per segment,   Term 10 bits, segment sum 15 bits, rotated sum within +/-5,747, accumulators 16 bits         ``clip``
                             which wrap in 9 and 13 bits, so a clipped strong unique word would lose its peak.            with saturation.
-DR-2              high      A toggle commit lets one reset alone flip the toggle and commit reset defaults, or           Four-phase commit and read handshakes, cleared on both sides by either reset. The          ``reset_acq``, ``reset_apb``
+DR-2              high      A toggle commit lets one reset alone flip the toggle and commit reset defaults, or          Four-phase commit and read handshakes, cleared on both sides by either reset. The           ``reset_acq``, ``reset_apb``
                             re-commit stale values.                                                                     configuration copy is cleared only by ``acq_rst_n``.
 DR-3              high      Changing G or N while running subtracts old products with the new delay, so the moving       A change of N, G or the ring's stream clears S and the history count, and the metric is    ``gcor``
                             sum keeps a permanent offset.                                                                invalid until N + G samples are in.
-DR-4              high      ``bist_en`` and the first ``bist_men`` registered on one edge write bank 0 in the cycle      ``bist_en`` passes three stages and every enable is held low one cycle before and after      ``bist``; ``make check-scan-shift``
+DR-4              high      ``bist_en`` and the first ``bist_men`` registered on one edge write bank 0 in the cycle     ``bist_en`` passes three stages and every enable is held low one cycle before and after       ``bist``; ``make check-scan-shift``
                             ``A_BIST_EN`` changes; scan shift toggles the BIST enables.                                 ``A_BIST_EN`` changes. ``scan_mode`` holds all bank enables low.
-DR-5              high      One read port cannot collect 12 finished hypotheses per offset at full rate.                 The peak detector takes each lane's segment-3 sum from the add stage through a short        ``workload``, ``latency``
+DR-5              high      One read port cannot collect 12 finished hypotheses per offset at full rate.                The peak detector takes each lane's segment-3 sum from the add stage through a short         ``workload``, ``latency``
                                                                                                                         queue, one insert per cycle.
-DR-6              high      At 5 or 6 lanes a window shifted once per offset cannot feed lanes on two offsets.           ``LANES`` is 4, where one offset takes exactly 12 cycles. The choice is recorded with the   ``workload`` (``search_offset_cycles`` = 12)
+DR-6              high      At 5 or 6 lanes a window shifted once per offset cannot feed lanes on two offsets.          ``LANES`` is 4, where one offset takes exactly 12 cycles. The choice is recorded with the    ``workload`` (``search_offset_cycles`` = 12)
                                                                                                                         first synthesis.
 DR-7              high      A tracking request one cycle after a hypothesis starts reaches its entry in 10 or 11         The entry read runs beside the rotation, because its index is known at issue.               ``latency``, ``workload`` (``track_latency_cycles``)
                             cycles.
