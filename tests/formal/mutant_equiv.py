@@ -79,6 +79,10 @@ MUTANTS = {
     "draw103": {
         "scope": "hopeite_acq",
         "free": ["u_trk.r1_valid", "u_trk.u_valid", "u_trk.load_seen", "u_clk.idle_q"],
+        # a stale R1 flag meets no update in flight, whose flag it would clear
+        "lemmas": [
+            "gold.u_trk.r1_valid == gate.u_trk.r1_valid || gold.u_trk.in_flight == 2'd0",
+        ],
         "engine": "pdr",
         "file": "acq_trk.sv",
         "old": "      r1_valid <= 1'b0;\n      r1_symbol <= 1'b0;\n",
