@@ -24,6 +24,12 @@ SCOPES = {
         "ties": {},
         "cut": [],
     },
+    "acq_apb_regs": {
+        "clocks": ["pclk"],
+        "resets": ["rst_n"],
+        "ties": {},
+        "cut": [],
+    },
     "hopeite_acq": {
         "clocks": ["acq_clk", "pclk"],
         "resets": ["acq_rst_n", "presetn"],
@@ -34,6 +40,21 @@ SCOPES = {
 
 # Each mutant is one text change in a copy of one RTL file.
 MUTANTS = {
+    "draw17": {
+        "scope": "hopeite_acq",
+        "free": ["u_hyp.trk_rd_data"],
+        # Every search clock edge reloads the register, and the tracking
+        # controller reads it only after a written flag, which needs one.
+        "lemmas": [
+            "gold.u_hyp.trk_rd_data == gate.u_hyp.trk_rd_data"
+            " || (gold.u_hyp.trk_written == 2'd0 && gold.u_trk.written_pend == 2'd0"
+            " && !gold.u_trk.late_read && !gold.u_trk.r1_valid)",
+        ],
+        "engine": "kind2",
+        "file": "acq_hyp.sv",
+        "old": "      trk_rd_data <= '0;\n      trk_written <= '0;\n",
+        "new": "      trk_written <= '0;\n",
+    },
     "draw25": {
         "scope": "hopeite_acq",
         "free": ["u_win.win_offset"],
@@ -55,26 +76,13 @@ MUTANTS = {
         "old": "    end else if (start_q) begin\n      metric_q <= energy;\n",
         "new": "    end else if (!start_q) begin\n      metric_q <= energy;\n",
     },
-    "draw32": {
-        "scope": "hopeite_acq",
-        "free": ["u_gcor.gcor_addr"],
-        # the ring and the tap tags take the address only with a request
-        "lemmas": [
-            "gold.u_gcor.gcor_addr == gate.u_gcor.gcor_addr || !gold.u_gcor.gcor_req",
-        ],
+    # word 0 is decoded as a read-only register as well
+    "draw112": {
+        "scope": "acq_apb_regs",
         "engine": "kind2",
-        "file": "acq_gcor.sv",
-        "old": "            req_tap <= 2'd2;\n          end\n        end\n",
-        "new": "            req_tap <= 2'd2;\n          end\n        end\n"
-               "        if ({state[2], 1'b0, state[0]} == 3'd1 && !flushing && !clear) begin\n"
-               "          if (tap_missing[0]) begin\n"
-               "            gcor_addr <= tap_addr[0][12:2];\n"
-               "          end else if (tap_missing[1]) begin\n"
-               "            gcor_addr <= tap_addr[1][12:2];\n"
-               "          end else if (tap_missing[2]) begin\n"
-               "            gcor_addr <= tap_addr[2][12:2];\n"
-               "          end\n"
-               "        end\n",
+        "file": "acq_apb_regs.sv",
+        "old": "assign is_config = (word >= 10'h001) && (word <= 10'h012);",
+        "new": "assign is_config = (word >= 10'h000) && (word <= 10'h012);",
     },
     "draw103": {
         "scope": "hopeite_acq",
@@ -84,7 +92,7 @@ MUTANTS = {
         "old": "      r1_valid <= 1'b0;\n      r1_symbol <= 1'b0;\n",
         "new": "      r1_symbol <= 1'b0;\n",
     },
-    "draw109": {
+    "draw108": {
         "scope": "hopeite_acq",
         "free": ["u_gcor.tap_tag[0]", "u_gcor.tap_tag[1]", "u_gcor.tap_tag[2]"],
         # A tag can differ only while its request waits, or while its tap is
@@ -116,7 +124,7 @@ MUTANTS = {
         "old": "      if (gcor_gnt) begin\n        tap_tag[req_tap] <= gcor_addr;\n",
         "new": "      tap_tag[req_tap] <= gcor_addr;\n      if (gcor_gnt) begin\n",
     },
-    "draw111": {
+    "draw110": {
         "scope": "hopeite_acq",
         "free": ["u_lane3.rotate_valid", "u_lane3.add_valid", "u_lane3.add_sum_i", "u_lane3.add_carry_i",
                  "u_lane3.add_sum_q", "u_lane3.add_carry_q", "u_hyp.lane_rd_data[127:96]"],
@@ -179,6 +187,22 @@ SELFTESTS = {
         "new": "      irq_search_done <= 1'b0;\n",
         "engine": "kind2+12",
     },
+    # word 0x013 accepted as a configuration register
+    "selftest_regs_decode": {
+        "scope": "acq_apb_regs",
+        "file": "acq_apb_regs.sv",
+        "old": "assign is_config = (word >= 10'h001) && (word <= 10'h012);",
+        "new": "assign is_config = (word >= 10'h001) && (word <= 10'h013);",
+        "engine": "kind2+4",
+    },
+    # a flop without reset, seen at its port only after a commit
+    "selftest_regs_hold": {
+        "scope": "acq_apb_regs",
+        "file": "acq_apb_regs.sv",
+        "old": "      hold_command <= pwdata[13:0];\n",
+        "new": "      hold_command <= {pwdata[13:1], 1'b0};\n",
+        "engine": "kind2+12",
+    },
     # the draw 25 copy with an invariant that its offset never differs
     "selftest_top_lemma": {
         "scope": "hopeite_acq",
@@ -194,7 +218,7 @@ SELFTESTS = {
 }
 
 # proven by this script (testbench notes, Equivalence checks)
-PROVEN = ["draw25", "draw27", "draw32", "draw103", "draw109", "draw111"]
+PROVEN = ["draw25", "draw27", "draw103", "draw108", "draw110", "draw112"]
 
 FLOPS = ["$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce"]
 
@@ -305,9 +329,29 @@ def prepare(source, target, role, free, observe):
 
         # A flop with a reset starts at 0 in both copies, which the reset in
         # the first cycle overrides, so that the copies start out equal. A
-        # flop without one keeps a free initial value.
+        # flop without one starts at a free value, the same in both copies
+        # unless the flop is free: the gate copy shows the gold copy's value
+        # in the first cycle, and its hold mux takes that value from then on.
+        stored = own
         if match.group(1) in ("$adff", "$adffe", "$aldff", "$aldffe"):
             added.append(f"  attribute \\init {width}'{'0' * width}")
+        elif role == "gate" and name not in free:
+            # with an enable the flop would keep its own first value
+            if "EN" in connections:
+                raise RuntimeError(f"flop without reset and with an enable: {name}")
+            stored = f"$stored${count}"
+            added.append(f"  wire width {width} {stored}")
+            if not any(text.startswith("  wire width 1 input 400000 ") for text in added):
+                added.append("  wire width 1 input 400000 \\initial")
+            added += [
+                f"  cell $mux $initialmux${count}",
+                f"    parameter \\WIDTH {width}",
+                f"    connect \\A {stored}",
+                f"    connect \\B \\speculate${name}",
+                f"    connect \\S \\initial",
+                f"    connect \\Y {own}",
+                "  end",
+            ]
         added.append(f"  wire width {width} output {100000 + count} {own}")
         if role == "gate" and name not in free:
             added.append(f"  wire width {width} input {200000 + count} \\speculate${name}")
@@ -328,7 +372,7 @@ def prepare(source, target, role, free, observe):
             if text.startswith("    connect \\D "):
                 text = f"    connect \\D $hold${count}"
             elif text.startswith("    connect \\Q "):
-                text = f"    connect \\Q {own}"
+                text = f"    connect \\Q {stored}"
             result.append(text)
     # internal nets that the invariants name
     ports = [f"  wire width {width} output {300000 + count} \\observe${name}" for count, (name, width) in enumerate(observe)]
@@ -400,6 +444,8 @@ def wrapper(scope, mutant, design, target):
     for name, (direction, width) in gate.items():
         if name.startswith("speculate$"):
             gate_connections.append(f"    .{escape(name)}({escape('gold.flop$' + name[len('speculate$'):])})")
+        elif name == "initial":
+            gate_connections.append(f"    .{escape(name)}(!started)")
     declarations.append("  output wire differ")
 
     # invariants that explain a free flop, in terms of both copies' flops
