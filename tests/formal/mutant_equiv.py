@@ -87,7 +87,50 @@ MUTANTS = {
     "draw103": {
         "scope": "hopeite_acq",
         "free": ["u_trk.r1_valid", "u_trk.u_valid", "u_trk.load_seen", "u_clk.idle_q"],
-        "engine": "pdr",
+        "lemmas": [
+            # A stale r1_valid meets the tracking group only before its
+            # clock has run since reset, with every operand of the step at
+            # its reset value and no tracking entry written or on its way.
+            "gold.u_trk.r1_valid == gate.u_trk.r1_valid"
+            " || ((gold.u_clk.state == 2'd2 || gold.u_clk.state == 2'd3)"
+            " && !gold.u_trk.late_read && !gold.u_trk.r1_valid && !gold.u_trk.u_valid && !gate.u_trk.u_valid"
+            " && !gold.u_trk.r1_symbol && !gold.u_trk.read_path && !gold.u_trk.u_symbol && !gold.u_trk.u_path"
+            " && !gold.u_trk.s_path && gold.u_trk.early_i == 16'd0 && gold.u_trk.early_q == 16'd0"
+            " && gold.u_trk.early_energy == 17'd0 && gold.u_trk.late_energy == 17'd0"
+            " && gold.u_trk.sum_p_i == 17'd0 && gold.u_trk.sum_p_q == 17'd0 && gold.u_trk.phase_error == 2'd0"
+            " && gold.u_trk.symbol_metric == 16'd0 && gold.u_trk.phase_now == 16'd0 && gold.u_trk.freq_now == 16'd0"
+            " && gold.u_trk.dll_now == 8'd0 && gold.u_trk.dll_plus == 8'd1 && gold.u_trk.dll_minus == 8'hFF"
+            " && gold.{u_trk.phase[0]} == 16'd0 && gold.{u_trk.freq[0]} == 16'd0 && gold.{u_trk.dll[0]} == 8'd0"
+            " && gold.u_trk.ended == 2'd0 && gold.u_trk.in_flight == 2'd0 && gold.u_trk.written_pend == 2'd0"
+            " && gold.u_hyp.trk_rd_data == 32'd0 && gold.u_hyp.trk_written == 2'd0"
+            + "".join(f" && gold.{{u_hyp.entry[{entry}]}} == 32'd0" for entry in range(12, 16))
+            + "".join(f" && !gold.{{u_seq.pending_{path}[{copy}:{copy}]}}" for path in ("sat", "ter") for copy in range(2))
+            + "".join(f" && !gold.u_sin.u_{path}.live_valid" for path in ("sat", "ter"))
+            + "".join(f" && !gold.{{u_sin.u_{path}.live_valid_copies[{copy}:{copy}]}}" for path in ("sat", "ter") for copy in range(2))
+            + "".join(f" && !gold.{{u_lane{lane}.track_select[{copy}:{copy}]}}" for lane in range(4) for copy in range(9))
+            + "".join(f" && !(gold.u_lane{lane}.correlate_valid && gold.u_lane{lane}.correlate_entry == 4'd{12 + lane})"
+                      f" && !(gold.u_lane{lane}.rotate_valid && gold.u_lane{lane}.rotate_entry == 4'd{12 + lane})"
+                      f" && !(gold.u_lane{lane}.add_valid && gold.u_lane{lane}.add_entry == 4'd{12 + lane})"
+                      for lane in range(4))
+            + ")",
+            # The extra step then leaves path 0 as it is, unless a load at
+            # the edge that took its operands drops it.
+            "gold.u_trk.u_valid == gate.u_trk.u_valid"
+            " || (!gold.u_trk.u_valid && gold.u_clk.state != 2'd1"
+            " && !gold.u_trk.r1_valid && !gate.u_trk.r1_valid"
+            " && !gold.u_trk.u_symbol && !gold.u_trk.u_path && !gold.u_trk.s_path && gold.u_trk.phase_error == 2'd0"
+            " && gold.u_trk.sum_p_i == 17'd0 && gold.u_trk.sum_p_q == 17'd0 && gold.u_trk.symbol_metric == 16'd0"
+            " && gold.u_trk.late_energy == 17'd0 && gold.u_trk.early_energy == 17'd0 && !gold.u_trk.ended[0]"
+            " && (gate.u_trk.load_seen || (gold.{u_trk.phase[0]} == gold.u_trk.phase_now"
+            " && gold.u_trk.freq_now == 16'd0 && gold.{u_trk.freq[0]} == 16'd0"
+            " && gold.{u_trk.dll[0]} == gold.u_trk.dll_now)))",
+            # load_seen is read only beside u_valid
+            "gold.u_trk.load_seen == gate.u_trk.load_seen || !gold.u_trk.u_valid",
+            # idle_q counts only in STOPPING, one cycle after it is entered
+            "gold.u_clk.idle_q == gate.u_clk.idle_q || !gold.u_clk.stopping_q",
+            "gold.u_clk.gate_open == (gold.u_clk.state != 2'd2)",
+        ],
+        "engine": "kind2",
         "file": "acq_trk.sv",
         "old": "      r1_valid <= 1'b0;\n      r1_symbol <= 1'b0;\n",
         "new": "      r1_symbol <= 1'b0;\n",
@@ -218,7 +261,7 @@ SELFTESTS = {
 }
 
 # proven by this script (testbench notes, Equivalence checks)
-PROVEN = ["draw25", "draw27", "draw103", "draw108", "draw110", "draw112"]
+PROVEN = ["draw17", "draw25", "draw27", "draw103", "draw108", "draw110", "draw112"]
 
 FLOPS = ["$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce"]
 
