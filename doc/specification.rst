@@ -321,7 +321,7 @@ The plan's estimate, which the first synthesis replaces, is 5,500 flops and 27,5
 
 The outline follows the synthesized area at 52% utilization and 1.6:1. The first placement (run r01) gave a die of 2,562.24 by 1,614.06 um and a core of 2,542 by 1,591 um, larger than the plan's estimate because the design has about 2.4 times the estimated cells.
 
-RTL freeze fixes the RTL of commit 2028c6d, which every later layout run uses, and the outline computed from its synthesized netlist: a die of 2,591.52 by 1,632.96 um and a core of 10.08, 11.34 to 2,581.44, 1,621.62 um (2,571.36 by 1,610.28 um, 1.60:1), for 1.220 mm2 of standard cells at scan size grown by 15% and 0.745 mm2 of SRAM at 52%. The outline is kept in the flow's block settings and the floorplan reads it instead of computing it. A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze fixed the RTL of commit 2028c6d and the outline computed from its synthesized netlist: a die of 2,591.52 by 1,632.96 um and a core of 10.08, 11.34 to 2,581.44, 1,621.62 um (2,571.36 by 1,610.28 um, 1.60:1), for 1.220 mm2 of standard cells at scan size grown by 15% and 0.745 mm2 of SRAM at 52%. The outline is kept in the flow's block settings and the floorplan reads it instead of computing it. A later RTL change needs a reason from a report, a review or a failing test. The layout runs from r31 on use the RTL of commit 8dba909, which adds the reset handshake between the domains, the rule for a tracking load against an update in flight and the end of a zero-count search start at its own edge, each for a test that failed on the frozen RTL (testbench notes, Runs).
 
 The SRAMs stand in the south-east as 2 columns by 4 rows, all signal pins on one long edge, facing channels: row 1 (R0) faces a channel of 100 um along the south core edge, rows 2 (MX) and 3 (R0) face a middle channel of 120 um, and row 4 (MX) faces the logic region. A gap of 100 um between the two columns joins the channels for the few nets that must cross. The plan's 70 and 80 um channels and 60 um gap were widened because the channels carry every shared bus of the banks that face them: at the plan's widths a short global route (run r07) overflowed by 9,873, at these widths (run r09) by 541. A strip of about 500 um west of the SRAMs holds the ring control, the guard correlator and the BIST registers, with the ``bist_`` and ``scan_`` pins on the south edge below it. Above the SRAMs the logic runs west to east in data-flow order: stream inputs at the west pins, the window, the lanes around the hypothesis file with two lanes on each side, then the peak detector and the tracking controller at the east pins. The APB registers are along the north edge.
 
