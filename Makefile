@@ -373,7 +373,7 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-selftest
 
 # Surviving mutants proven equivalent to the RTL from reset, and the
-# self-tests whose copies must be refused. Each takes about two minutes,
+# self-tests whose copies must be refused. Each takes about three minutes,
 # so neither runs in CI (testbench notes, Equivalence checks).
 .PHONY: check-mutant-equiv check-mutant-equiv-selftest
 

@@ -72,4 +72,4 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's self-test, `signoff run signoff/hopeite_acq.toml --only lock,design,bench,mutants`, the flow through placement with its gate checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the early sign-off of the placed database, and the floorplan and scan check with its self-test. Outside a checkout that holds the locked limits, the `lock` item reads N/A.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route` (global routing with its repair, detailed routing with its antenna rounds), `eco` (the repair on routed wires: each of its rounds extracts the layout in a session of its own, repairs setup, hold, slew, capacitance, slow clock nets and bare inputs on those parasitics at both corners, and routes again what the repair touched, with antenna rounds; the last round places the fill cells, and its database is the one that `final` starts from; each round but the last first splits clock nets that read over their slew limit behind an `sg13g2_buf_16`), `final` (routed, filled GDS in `build/hopeite_acq/results/6_final.gds`), `signoff` (the whole sign-off run), `clock-report` (latency, skew and clock slew by clock group), `views`, `check-views` and `check-views-selftest` (the hand-off views and their read-back check), `power-figures`, `check-mutant-equiv` and `check-mutant-equiv-selftest`. Each stage reruns when the content of its inputs changes and saves its database for the next. The project's own checks are `make check-four-state`, `check-idle-power`, `check-scan-shift` (with `SCAN_NETLIST=` for a netlist other than the final one) and a `-selftest` target for each. `build/` may be a link to a scratch folder.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route` (global routing with its repair, detailed routing with its antenna rounds), `eco` (the repair on routed wires: each of its rounds extracts the layout in a session of its own, repairs setup, hold, slew, capacitance, slow clock nets and bare inputs on those parasitics at both corners, and routes again what the repair touched, with antenna rounds; the last round places the fill cells, and its database is the one that `final` starts from; each round but the last first splits clock nets that read over their slew limit behind an `sg13g2_buf_16`), `final` (routed, filled GDS in `build/hopeite_acq/results/6_final.gds`), `signoff` (the whole sign-off run, then the project's own four-state, scan shift and idle-power checks on the final netlist and the sign-off's typical parasitics; it fails when any of them fails), `clock-report` (latency, skew and clock slew by clock group), `views`, `check-views` and `check-views-selftest` (the hand-off views and their read-back check), `power-figures`, `check-mutant-equiv` and `check-mutant-equiv-selftest`. Each stage reruns when the content of its inputs changes and saves its database for the next. The project's own checks are `make check-four-state`, `check-idle-power`, `check-scan-shift` (with `SCAN_NETLIST=` for a netlist other than the final one) and a `-selftest` target for each. `build/` may be a link to a scratch folder.
