@@ -219,9 +219,10 @@ $(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
 # Sign-off of the rebuilt layout, then the project's own checks on the
 # netlist and typical parasitics that sign-off writes (the scripts'
 # defaults). Every step runs, and the target fails if any of them fails.
+# SIGNOFF_ARGS=--record has the run write runs/signoff.csv.
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(PYTHON) scripts/four_state.py || status=1; \
 	$(PYTHON) scripts/scan_shift.py || status=1; \
 	$(PYTHON) scripts/idle_power.py --out $(IDLE_POWER_OUT) || status=1; \
