@@ -76,6 +76,29 @@ MUTANTS = {
         "old": "    end else if (start_q) begin\n      metric_q <= energy;\n",
         "new": "    end else if (!start_q) begin\n      metric_q <= energy;\n",
     },
+    "draw32": {
+        "scope": "hopeite_acq",
+        # The compare also matches MUL_A, where every tap that the sample
+        # needs is still held, so nothing is requested. The lengths follow
+        # the engine's copy of what the correlator saw, and a length change
+        # always comes with a clear.
+        "lemmas": [
+            "gold.u_gcor.length_n == (13'd1024 << gold.u_apb_engine.n_seen)",
+            "gold.u_gcor.length_g == (13'd32 << ({1'b0, gold.u_apb_engine.n_seen} + {1'b0, gold.u_apb_engine.g_seen}))",
+            "!gold.u_gcor.gcor_req || gold.u_gcor.state == 3'd1",
+            "(gold.u_gcor.state != 3'd2 && gold.u_gcor.state != 3'd3)"
+            " || ((!gold.u_gcor.need_new || (gold.u_gcor.tap_have[0]"
+            " && gold.{u_gcor.tap_tag[0]} == ((gold.u_gcor.sample_addr_q - gold.u_gcor.length_n) >> 2)))"
+            " && (!gold.u_gcor.need_old || (gold.u_gcor.tap_have[1]"
+            " && gold.{u_gcor.tap_tag[1]} == ((gold.u_gcor.sample_addr_q - gold.u_gcor.length_g) >> 2)))"
+            " && (!gold.u_gcor.need_old || (gold.u_gcor.tap_have[2]"
+            " && gold.{u_gcor.tap_tag[2]} == ((gold.u_gcor.sample_addr_q - gold.u_gcor.length_g - gold.u_gcor.length_n) >> 2))))",
+        ],
+        "engine": "kind2",
+        "file": "acq_gcor.sv",
+        "old": "        if (state == FETCH && !flushing && !clear) begin\n",
+        "new": "        if ({state[2], 1'b0, state[0]} == FETCH && !flushing && !clear) begin\n",
+    },
     # word 0 is decoded as a read-only register as well
     "draw112": {
         "scope": "acq_apb_regs",
@@ -261,7 +284,7 @@ SELFTESTS = {
 }
 
 # proven by this script (testbench notes, Equivalence checks)
-PROVEN = ["draw17", "draw25", "draw27", "draw103", "draw108", "draw110", "draw112"]
+PROVEN = ["draw17", "draw25", "draw27", "draw32", "draw103", "draw108", "draw110", "draw112"]
 
 FLOPS = ["$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce"]
 
