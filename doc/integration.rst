@@ -3,7 +3,7 @@ hopeite-acq integration notes
 
 ``hopeite_acq`` is placed once on the receiver chip as a hard block, between the two tuner front ends in the west and the demodulator in the east. It is a flat layout on IHP SG13G2 with eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros inside, two asynchronous clocks (``acq_clk`` at 137.14 MHz and ``pclk`` at 50 MHz) and one supply pair.
 
-The block is not signed off yet (see Open items). Every figure below names the run that made it. The views, the read-back figures and the power figures are from release 1.0, the routed database of run r21. Figures marked run r20 come from the earlier routed database of the same floorplan and pins and were not read again on r21.
+The block is signed off on run r31, the layout of the current RTL and flow, whose sign-off run ended ``SIGNOFF PASS`` in every mode and corner (README, Targets and results). Every figure below names the run that made it. The views, the read-back figures and the power figures below were made from r31's routed database. Release 1.0, the database of run r21, is the frozen RTL's and is not the signed-off layout.
 
 Outline and pins
 ----------------
@@ -14,7 +14,7 @@ The 464 signal pins sit on the die edge, each 0.2 um wide, on Metal2 on the nort
 
 .. include:: integration_pins.rst
 
-In run r20 the edges hold 86 pins on the north edge, 36 on the west, 108 on the east and 234 on the south. The chip's routes must reach each pin from outside the outline, on the pin's own layer.
+In run r31 the edges hold 86 pins on the north edge, 36 on the west, 108 on the east and 234 on the south. The chip's routes must reach each pin from outside the outline, on the pin's own layer.
 
 The LEF abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline, because the block routes signals on Metal1 to Metal5, carries its grid on Metal5 and TopMetal1, and is filled on every one of those layers. No chip wire may cross the block below TopMetal2. TopMetal2 is left free for the chip.
 
@@ -37,16 +37,16 @@ The chip grid meets the block from TopMetal2. We expect horizontal TopMetal2 str
 IR drop
 ~~~~~~~
 
-The specification's limit is a static drop of 3% per rail, and it is divided between the block and the chip because their drops add. The flow's own analysis of run r20 (its final report, with the supply applied at the TopMetal1 pins) gave:
+The specification's limit is a static drop of 3% per rail, and it is divided between the block and the chip because their drops add. The flow's own analysis of run r31 (its final report at the slow corner, with the supply applied at the TopMetal1 pins) gave:
 
 =======  ================  ================  ==============================
 rail     worst drop        share of 1.2 V    left for the chip grid
 =======  ================  ================  ==============================
-``VDD``  19.9 mV           1.66%             1.34% (16.1 mV)
-``VSS``  20.6 mV           1.72%             1.28% (15.4 mV)
+``VDD``  27.9 mV           2.32%             0.68% (8.1 mV)
+``VSS``  28.0 mV           2.34%             0.66% (8.0 mV)
 =======  ================  ================  ==============================
 
-The analysis used the flow's own power estimate of 225 mW, which is far above the block's measured load power below, so the block's share is pessimistic. The chip grid must therefore keep its drop from the chip's supply pads to the block's TopMetal1 straps within 1.28% of the supply (15.4 mV) on either rail.
+The analysis used the flow's own power estimate of 192 mW, which is about twice the block's measured load power below, so the block's share is pessimistic. The sign-off's static IR item on r31, with ideal supplies at every TopMetal1 pin, reads 0.94 mV (0.078%) on ``VDD`` and 0.72 mV (0.060%) on ``VSS``. The chip grid must keep its drop from the chip's supply pads to the block's TopMetal1 straps within 0.66% of the supply (8.0 mV) on either rail, or the chip owner must show with the block's measured power that the sum stays within 3%.
 
 Clocks
 ------
@@ -55,16 +55,16 @@ Clocks
 clock         frequency    pin                    notes
 ============  ===========  =====================  ===============================================================
 ``acq_clk``   137.14 MHz   north, x = 1,053.6 um  from the sample-rate PLL, 25 MHz in scan shift
-``pclk``      50 MHz       north, x = 1,055.5 um  APB clock, asynchronous to ``acq_clk``, 25 MHz in scan shift
+``pclk``      50 MHz       north, x = 1,054.6 um  APB clock, asynchronous to ``acq_clk``, 25 MHz in scan shift
 ============  ===========  =====================  ===============================================================
 
-Both trees are built inside the block, so the chip delivers each clock to the pin only. The insertion delay from the pin to the block's registers is in the timing models as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``. In run r20 it is:
+Both trees are built inside the block, so the chip delivers each clock to the pin only. The insertion delay from the pin to the block's registers is in the timing models as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``. In run r31 it is:
 
 ===========  ==================  ==================
 clock        slow corner         fast corner
 ===========  ==================  ==================
-``acq_clk``  3.30 to 4.46 ns     1.31 to 1.90 ns
-``pclk``     1.89 to 2.40 ns     0.81 to 1.03 ns
+``acq_clk``  2.56 to 3.46 ns     1.11 to 1.47 ns
+``pclk``     1.40 to 1.92 ns     0.61 to 0.82 ns
 ===========  ==================  ==================
 
 The chip must balance the block's clock pins against the registers that talk to the block, which are the front ends, the demodulator, the APB master and the BIST controller.
@@ -126,13 +126,13 @@ The two resets are not timed against a clock. Inside the block their assertion r
 Scan and BIST
 -------------
 
-There are nine scan chains of muxed-D flops, stitched by placement. In run r20 they are:
+There are nine scan chains of muxed-D flops, stitched by placement. In run r31 they are:
 
 ==========  ==========  ========================
 chains      clock       length (flops)
 ==========  ==========  ========================
-0 to 7      acq_clk     1,123 or 1,124 each
-8           pclk        842
+0 to 7      acq_clk     1,126 or 1,127 each
+8           pclk        845
 ==========  ==========  ========================
 
 ``scan_en`` switches every scan flop to its scan input and opens every clock gate. ``scan_mode`` forces the root gates on, takes the resets from the pins and holds every SRAM enable low, so shift never operates a bank. The SRAMs are tested only through the BIST bus. Every ``scan_out`` comes from a flop with a reset, so it is known after reset.
@@ -181,7 +181,7 @@ Timing models
 Constraints
   Each mode's SDC read on the routed database with propagated clocks at the slow and fast corners, and written back with ``write_sdc``. The result is flat and numeric and sources nothing. The port budgets keep their ``-reference_pin``, a register clock pin inside the block, so they read only with the netlist. With the timing models the chip applies its own budgets at the block's pins.
 
-On run r21 the read-back check gave:
+On run r31 the read-back check (``make check-views``) gave ``CHECK_VIEWS PASS``:
 
 .. list-table::
    :header-rows: 1
@@ -191,45 +191,46 @@ On run r21 the read-back check gave:
    * - LEF
      - 466 pins (464 signal, ``VDD`` and ``VSS``), pins equal to the database's in name, layer and position, 320 on Metal2 and 144 on Metal3, obstructions on Metal1 to Metal5 and TopMetal1, none on TopMetal2
    * - netlist
-     - 96,508 cells, 96,754 nets, 464 ports, 8 SRAMs
+     - 95,091 cells, 95,169 nets, 464 ports, 8 SRAMs
    * - netlist with supplies
-     - 97,260 cells, each with ``VDD`` and ``VSS``, 466 ports
+     - 95,680 cells, each with ``VDD`` and ``VSS``, 466 ports
    * - timing models
-     - 466 pins and 702 arcs at each corner: 241 setup, 239 hold, 218 clock to output and 4 insertion delays
+     - 466 pins and 702 arcs at each corner, no arc on ``bist_en``, ``scan_en`` and ``scan_mode``
    * - parasitics
-     - 96,754 nets, 1,191.4 pF nominal, 1.12 and 0.88 of it at slow and fast
+     - 95,169 nets, 1,179.4 pF nominal, 1.12 and 0.88 of it at slow and fast
    * - constraints
      - two clocks in each mode, 7.2917 and 20 ns in func and bist, 40 ns in shift
 
 Power
 -----
 
-Full load is replay search of a frozen snapshot of one stream with tracking of both live streams, and idle is park with both clocks running and APB alive (hopeite-acq specification, Park and the clocks). ``make power-figures`` runs the testbench's sustained workload on the final netlist, dumps its load and idle windows, and analyses each window in OpenSTA with the corner's libraries and parasitics. On run r21's database the two windows are 52,761.0 to 70,258.4 ns and 91,161.0 to 117,517.9 ns of the workload run, and the figures in mW are:
+Full load is replay search of a frozen snapshot of one stream with tracking of both live streams, and idle is park with both clocks running and APB alive (hopeite-acq specification, Park and the clocks). ``make power-figures`` runs the testbench's sustained workload on the final netlist, dumps its load and idle windows, and analyses each window in OpenSTA with the corner's libraries and parasitics. On run r31's database the two windows are 52,761.0 to 70,258.4 ns and 91,161.0 to 117,517.9 ns of the workload run, and the figures in mW are:
 
 =======  =======  ========  ===============  ===========  ========
 window   corner   total     standard cells   clock tree   SRAMs
 =======  =======  ========  ===============  ===========  ========
-load     typical  91.524    91.029           33.495       0.495
-idle     typical  3.120     3.118            2.673        0.002
-load     slow     76.235    75.658           27.263       0.577
-idle     slow     2.614     2.604            2.178        0.011
-load     fast     110.962   110.267          40.595       0.695
-idle     fast     3.809     3.806            3.258        0.004
+load     typical  85.482    84.986           27.383       0.495
+idle     typical  2.264     2.262            1.792        0.002
+load     slow     71.413    70.836           22.362       0.577
+idle     slow     1.922     1.912            1.466        0.011
+load     fast     103.475   102.779          33.061       0.695
+idle     fast     2.757     2.754            2.177        0.004
 =======  =======  ========  ===============  ===========  ========
 
-Standard cells are everything but the SRAMs. The clock tree is the part of the standard cells whose outputs drive a clock network (tree buffers and inverters, root gates and the fine-grained gates), as OpenSTA's power report groups it, so it is counted in idle as the specification requires. Idle standard-cell power is 3.43% of full load at the typical corner (3.44% at slow, 3.45% at fast), against the specification's limit of 15%. Most of the idle power is the free-running part of the ``acq_clk`` tree (the buffers named ``clkbuf_*_acq_clk*``), which feeds the root gates and the registers that stay on in park.
+Standard cells are everything but the SRAMs. The clock tree is the part of the standard cells whose outputs drive a clock network (tree buffers and inverters, root gates and the fine-grained gates), as OpenSTA's power report groups it, so it is counted in idle as the specification requires. Idle standard-cell power is 2.66% of full load at the typical corner (2.70% at slow, 2.68% at fast), against the specification's limit of 15%. Most of the idle power is in the clock tree (1.792 of 2.262 mW at typical), whose free-running part feeds the root gates and the registers that stay on in park.
 
 The SRAM figures rest on the macros' Liberty power data and are estimates. The slow corner's lower supply (1.08 V) makes its dynamic power lower than at typical.
 
 Open items
 ----------
 
-These are the items that the final figures must close before hand-off:
+These are the items that remain open for the hand-off of run r31:
 
-- The block is not signed off. Release 1.0 hands off run r21's database with the sign-off misses listed in the README (recovery, setup and hold, electrical, clocks and antenna). The views must be rebuilt from the routed database of the run that signs off.
+- Run r31 has not been released. Its views are built by ``make views`` from its routed database and are not committed, so the chip owner must build them from the same commit in a checkout at the same path, because global placement depends on the path (README, Closed and open).
+- Pin positions come from the flow's pin placement and are not frozen with the outline. Between r21 and r31 ``pclk``, ``presetn`` and ``acq_rst_n`` changed places on the north edge, so the chip must take the pins from the LEF of the run that is handed off.
 - The flow fills TopMetal2, which belongs to the chip. The view of the GDS removes that fill, so it differs from the GDS that sign-off's DRC and LVS judge on TopMetal2 only. DRC and LVS have not been run on the view itself. The flow should stop filling TopMetal2.
 - The timing models cover the functional mode only. The chip's scan and BIST timing must be run on the netlist with the shift and bist constraints.
 - The timing models give ``VDD`` and ``VSS`` as plain pins, not ``pg_pin`` groups, and carry no power data.
-- The IR-drop share above comes from the flow's analysis with the flow's own power estimate, not with the measured activity, and from run r20.
+- The IR-drop share above comes from the flow's analysis with the flow's own power estimate, not with the measured activity. The sign-off's IR item reads far less (0.078% on ``VDD``), with ideal supplies at every TopMetal1 pin.
 - The power figures come from a zero-delay simulation of the netlist, so glitch power is not counted.
 - The flat SDC names a register clock pin inside the block as the reference of every port budget. That register changes with every layout, so the SDC must be written again from the database that is handed off.
