@@ -57,7 +57,7 @@ Open (signoff/pending is empty):
 
 * The ECO stage's fourth round in r31 put one delay cell on `u_ring/u_banks.bank_din[29]` and counted no net to reroute, although that net's pins changed. The detailed router found 81 violations and cleared them, sign-off's routing and LVS checks pass, and the cause of the count is not found (run record r31).
 * Global routing reports congestion again in the ECO rounds' incremental reroutes, which run with congestion allowed; their detailed routes clear it.
-* Global placement gives a different layout in a checkout at another path, so `make` repeats a layout exactly only in the same checkout path (r24 and r25 come from the same inputs up to placement). r31 is also the first run on this machine, and a run on the machine before it with the same inputs gave the same synthesis and a different tree stage.
+* Global placement gives a different layout in a checkout at another path, so `make` repeats a layout exactly only in the same checkout path (r24 and r25 come from the same inputs up to placement). CI's placements of the same inputs in two clone paths read +0.001 ns and +0.019 ns (run record r32). r31 is also the first run on this machine, and a run on the machine before it with the same inputs gave the same synthesis and a different tree stage.
 * The tracking-load sweep covers the terrestrial path with no search running, so a satellite load and the later discriminator steps that a running search brings are not swept (testbench notes, Not checked).
 * A `COMMIT` that starts a search with `SEARCH_COUNT` 0 and clears `search_done` in the same write is not tested against the command order of the interface (Registers, `COMMIT`), in which the clear acts last.
 * Two `acq_rst_n` pulses close together are not tested, and the `pclk` side may see them as one reset.
