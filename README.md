@@ -22,7 +22,7 @@ Slack is at the slow corner for setup and at the fast corner for hold, with the 
 | clock tree fanout | at most 8 | sign-off's fanout items pass | r31 | met |
 | global route overflow | 0 | 0 after thirty rounds of the main pass; the ECO rounds' incremental reroutes allow congestion, and their detailed routes clear it | r31 | met before the ECO stage, open after it |
 | detailed route | no violations | 0 after the route stage (ten rounds, two antenna rounds) and after each ECO round (four rounds, each to 0, then antenna rounds to 0 nets); sign-off's routing check passes (6 of 6) | r31 | met |
-| repair on extracted wires | a scripted stage on the routed database | the ECO stage, four rounds in `make final`: setup read -1.262, -0.141, +0.150 and +0.150 ns before rounds 1 to 4, which rerouted 1,099, 110, 28 and 0 nets (the last round's count is wrong, see the run record) | r31 | met |
+| repair on extracted wires | a scripted stage on the routed database | the ECO stage, four rounds in `make final`: setup read -1.262, -0.141, +0.150 and +0.150 ns before rounds 1 to 4, which reported 1,099, 110, 28 and 0 nets routed again (the last count reads low, see the run record) | r31 | met |
 | routed, filled GDS | from `make` | written by `make final` in a clean checkout from an empty build folder | r31 | exists |
 | static IR drop | at most 3% | sign-off's IR item passes (2 of 2): 0.078% on `VDD` and 0.060% on `VSS` with ideal supplies at the TopMetal1 pins; the flow's own analysis with its 192 mW estimate reads 2.32% and 2.34% | r31 | met |
 | setup slack, sign-off | not negative | +0.150 ns at the slow corner, `u_lane0/add_sum_i[12]`; recovery +0.163 ns (`u_lane1/add_carry_i[4]` from the reset synchronizer); shift mode +12.758 ns, `scan_en` to `u_apb_regs/hold_uw[113]` | r31 | met |
@@ -55,7 +55,7 @@ No script or patch of an earlier ECO or metal change is left that this layout do
 
 Open (signoff/pending is empty):
 
-* The ECO stage's fourth round in r31 put one delay cell on `u_ring/u_banks.bank_din[29]` and counted no net to reroute, although that net's pins changed. The detailed router found 81 violations and cleared them, sign-off's routing and LVS checks pass, and the cause of the count is not found (run record r31).
+* The ECO stage's count of nets routed again leaves out nets whose wires were already gone when it counts, so it can read low: r31's fourth round put one delay cell on `u_ring/u_banks.bank_din[29]` and reported 0, while that net was routed again (run record r31). The message needs mending.
 * Global routing reports congestion again in the ECO rounds' incremental reroutes, which run with congestion allowed; their detailed routes clear it.
 * Global placement gives a different layout in a checkout at another path, so `make` repeats a layout exactly only in the same checkout path (r24 and r25 come from the same inputs up to placement). CI's placements of the same inputs in two clone paths read +0.001 ns and +0.019 ns (run record r32). r31 is also the first run on this machine, and a run on the machine before it with the same inputs gave the same synthesis and a different tree stage.
 * The tracking-load sweep covers the terrestrial path with no search running, so a satellite load and the later discriminator steps that a running search brings are not swept (testbench notes, Not checked).
