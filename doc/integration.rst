@@ -226,7 +226,7 @@ Open items
 
 These are the items that remain open for the hand-off of run r31:
 
-- Run r31 has not been released. Its views are built by ``make views`` from its routed database and are not committed, so the chip owner must build them from the same commit in a checkout at the same path, because global placement depends on the path (README, Closed and open).
+- Run r31 has not been released. Its views are built by ``make views`` from its routed database and are not committed, and a rebuild of the same commit does not always repeat the layout (README, Closed and open), so the views must be taken from r31's own database or from a rebuild that is signed off again.
 - Pin positions come from the flow's pin placement and are not frozen with the outline. Between r21 and r31 ``pclk``, ``presetn`` and ``acq_rst_n`` changed places on the north edge, so the chip must take the pins from the LEF of the run that is handed off.
 - The flow fills TopMetal2, which belongs to the chip. The view of the GDS removes that fill, so it differs from the GDS that sign-off's DRC and LVS judge on TopMetal2 only. DRC and LVS have not been run on the view itself. The flow should stop filling TopMetal2.
 - The timing models cover the functional mode only. The chip's scan and BIST timing must be run on the netlist with the shift and bist constraints.
