@@ -57,7 +57,7 @@ Open (signoff/pending is empty):
 
 * The ECO stage's count of nets routed again leaves out nets whose wires were already gone when it counts, so it can read low: r31's fourth round put one delay cell on `u_ring/u_banks.bank_din[29]` and reported 0, while that net was routed again (run record r31). The message needs mending.
 * Global routing reports congestion again in the ECO rounds' incremental reroutes, which run with congestion allowed; their detailed routes clear it.
-* `make` does not repeat a layout exactly. The floorplan stage's tie repair (the flow's `repair_tie_fanout`, 954 `sg13g2_tiehi` cells) creates its tie nets in an order that changes from run to run, and global placement then diverges. Three CI runs of the same layout inputs gave three floorplan databases whose netlists differ only in the names of three tie nets, and one of them equals r31's down to the placed database, while two runs in the same clone path differ (run record r32). The earlier reading that a layout repeats within one checkout path does not hold, and a rebuild of r31's inputs needs its own sign-off.
+* `make` does not repeat a layout exactly. The floorplan stage's tie repair (the flow's `repair_tie_fanout`, 954 `sg13g2_tiehi` cells) creates its tie nets in an order that changes from run to run, and global placement then diverges. Three CI runs of the same layout inputs gave three different floorplan databases, two of them in the same clone path, and one equals r31's down to the placed database. r32's and r31's floorplan netlists were compared and differ only in the names of three tie nets (run record r32). The earlier reading that a layout repeats within one checkout path does not hold, and a rebuild of r31's inputs needs its own sign-off.
 * The tracking-load sweep covers the terrestrial path with no search running, so a satellite load and the later discriminator steps that a running search brings are not swept (testbench notes, Not checked).
 * A `COMMIT` that starts a search with `SEARCH_COUNT` 0 and clears `search_done` in the same write is not tested against the command order of the interface (Registers, `COMMIT`), in which the clear acts last.
 * Two `acq_rst_n` pulses close together are not tested, and the `pclk` side may see them as one reset.
